@@ -198,7 +198,7 @@ Fill complete
      - rrpv
      - re-reference value to store, normally the insert field of the victim
 
-A fill complete clears the way's pending bit.
+A fill complete clears the way's pending bit and its reuse and hits fields.
 With ok = 1 it also sets the valid bit and stores rrpv. With ok = 0 it clears the valid bit and stores 7.
 The clear waits in a table of 16 entries until its set-state bank has a write cycle that no lookup uses, or until a lookup of its set reaches S4, which merges it into the row that it writes.
 ``fill_ready`` is high when the sweep has ended, CTRL.hold is 0 and the table has a free entry.
@@ -456,7 +456,7 @@ Lookup processing, in order of acceptance:
 
 #. Estimator. The entry of ``conn`` is read. On a tag match the estimates are filtered (below) and the stamp set to the current epoch.
    On a mismatch the entry is replaced by tag, epoch, R = 248 and T = min(2 × length, 255).
-   The epoch is an 8-bit count of accepted lookups divided by 64 (it increments on every 64th lookup, counting from reset).
+   The epoch is an 8-bit count of the lookups accepted before this one, divided by 64, counted from the core reset (lookup n, counting from 0, sees epoch n/64 modulo 256).
 #. Predictor, for a miss. The signature is formed from the new R and T.
    The insertion value is 7, 6, 4 or 2 for counter values 0, 1, 2 or 3, or CTRL[4:2] when CTRL[1] is 0.
 #. Victim selector. A way is masked when it is pinned by the pin table or a timer, or pending.
@@ -501,4 +501,4 @@ Both estimates are first-order recursive filters ``y[n] = y[n-1] + a (x[n] - y[n
      - ``T + ((2 length - T + 4) >>> 3)``
 
 The difference is a signed 10-bit value, ``>>>`` is an arithmetic shift (so rounding is to the nearest, halves upward), and the sum is saturated to 0 to 255.
-The derivation of the word lengths is in the plan.
+The derivation of the word lengths is in the estimator note.

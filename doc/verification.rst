@@ -62,11 +62,13 @@ After the end word it waits for every victim, lets 64 cycles pass, sets CTRL.hol
 
 The generator keeps each case exact for the model, which works at transaction level:
 
-- no estimate bank is read in more than two of any three consecutive lookups, so no update is dropped (the case then checks that EST_DROP reads 0);
+- no estimate bank is read in more than two of any three consecutive lookups, nor in more than four of any eight, so no update is dropped (the case then checks that EST_DROP reads 0);
 - a lookup to a sampled set is followed by at least 20 idle cycles, so every training update has landed before the next insertion value is read;
 - a fill complete is followed by at least 4 idle cycles, so its clear is written before the next lookup;
 - an unpin or a timer disarm is followed by at least 6 cycles before the next lookup of its set;
 - a timer is armed only with ``always`` set and a deadline 0x1000 ahead, so the time plays no part.
+
+A register write is offered on the AXI port, and the next operation follows its write response. The generator leaves at least 16 idle cycles on each side of it.
 
 Pins and arms between lookups follow the protection edge: an operation accepted up to three edges after a miss protects that miss.
 

@@ -471,8 +471,9 @@ Lookup processing, in order of acceptance:
 
 The back-to-back case needs no stall. A lookup sees the set state written by every earlier lookup, and the estimate entry written by every earlier lookup whose update was not dropped.
 
-Estimator updates are queued 4 deep per bank and are written when the bank's memory port has a cycle that no read uses.
-An update that finds its bank's queue full is dropped and counted in EST_DROP.
+Estimator updates are queued 4 deep per bank and are written when the bank's memory port has a cycle that no read uses, the oldest first.
+An update that finds its bank's queue full is dropped and counted in EST_DROP, even when the queue writes its oldest row in that cycle.
+So N lookups of one bank in N consecutive cycles, with the queue empty before, drop exactly N - 4 updates.
 Predictor training is queued 4 deep per bank in the same way and counted in PRED_DROP, and sampler events queue 4 deep and are counted in SAMPLE_DROP.
 Whether a lookup's insertion value sees training from the previous 16 cycles is free.
 

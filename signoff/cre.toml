@@ -1,0 +1,97 @@
+include = "signoff/cre.limits.toml"
+design = "design.json"
+patience = 3
+
+# clk_axi is clk_core divided by two in the NIC, declared in the SDC as a clock of its own port
+related_clocks = [["clk_core", "clk_axi"]]
+
+[files]
+synth = "build/flow/results/asap7/cre/base/1_2_yosys.v"
+odb = "build/flow/results/asap7/cre/base/6_final.odb"
+gds = "build/flow/results/asap7/cre/base/6_final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/cre_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/cre_shift.sdc"]
+
+# TIME COUNT BUDGET
+[[timing.port]]
+name = "time_gray*"
+modes = ["func"]
+input_ns = [0.0, 2.0]
+
+# SHIFT MODE BUDGETS
+# The tester's scan budgets. Every other port keeps at least the tightest functional budget.
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 0.47]
+output_ns = [0.0, 0.47]
+
+# MACROS
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/macros/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/macros/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["sim/macros/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["sim/macros/fakeregfile_64x64.sv"]
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_axi_n", "rst_tb_n"]
+modes = ["func"]
+reason = "outside pins, each into the two-stage reset synchronizer of its own clock"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_axi_n", "rst_tb_n"]
+modes = ["shift"]
+reason = "while shifting, the reset synchronizer flops are scan flops that take the chain, not the reset pin"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["*count_gray*", "*alive_tb*"]
+reason = "Gray time count stepping by one count at most, and the timebase alive flag, each bit into its own two-stage synchronizer on clk_core"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+
+# OWN CHECKS
+[[fault]]
+name = "xp33_cell"
+build = "cp tests/faults/cells_xp33.v build/flow/results/asap7/cre/base/6_final.v"
+command = "make check-cells"
+says = "off the approved list"
+needs = ["build/flow/results/asap7/cre/base/6_final.v"]
+
+[[fault]]
+name = "slvt_share"
+build = "cp tests/faults/cells_slvt.v build/flow/results/asap7/cre/base/6_final.v"
+command = "make check-cells"
+says = "SLVT share 50.00% is over 28%"
+needs = ["build/flow/results/asap7/cre/base/6_final.v"]

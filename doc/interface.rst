@@ -246,7 +246,8 @@ An arm or disarm naming a slot at or above TIMER_SLOTS is ignored and counted in
 Distance and expiry. For an armed slot the distance is ``deadline - now`` as a signed 16-bit number, where now is the core's current time.
 A deadline must lie less than 32,768 counts ahead, and an arm with a deadline that is 32,768 or more counts ahead is taken as already expired.
 A slot whose distance is zero or negative is expired: it is disarmed and EXPIRIES is incremented.
-At most one slot expires per core cycle, the one with the least distance (the lowest slot number on a tie), chosen by a tournament tree.
+Expiry is chosen by a pipelined tournament tree: it picks the slot with the least distance (the lowest slot number on a tie) among the slots as they stood four cycles earlier, and re-checks that slot against its current contents.
+A slot therefore expires about 5 core cycles after its distance reaches zero, and while several slots are due, one expires every 4 cycles. A due slot keeps pinning its way until it has expired.
 An arm or disarm accepted in the cycle that expires the same slot takes effect, and that expiry is not counted.
 
 Pins. An armed slot pins its way while ``always`` is 1 or its distance is at most the selected window.
@@ -262,7 +263,7 @@ An alive flag, set in the timebase domain when ``rst_tb_n`` is high, crosses bes
 
 The core takes a sample as its new time only when the alive flag is high and the sample differs from the previous sample by 0 or +1.
 Otherwise it holds the last good time and suspends expiry (STATUS.time_good is 0).
-A taken time that differs from the last good time by more than +1 is a jump: every armed slot is disarmed without counting an expiry, and TIME_JUMPS is incremented.
+The first time taken after a core reset starts the count. A later taken time that differs from the last good time by more than +1 is a jump: every armed slot is disarmed without counting an expiry, and TIME_JUMPS is incremented.
 The input budget of ``time_gray`` is 2.0 ns before the ``clk_tb`` edge.
 
 AXI4-Lite register file

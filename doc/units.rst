@@ -131,7 +131,7 @@ These names are fixed, so that the units can be written apart and joined in ``cr
      out now[15:0], time_good, alive, time_jump
 
    axi_regs
-     in  clk_axi, reset_axi, clk_core, reset_core, test_enable
+     in  clk_axi, reset_axi, clk_core, reset_core, reset_core_soon, test_enable
      AXI4-Lite: s_axi_awvalid, s_axi_awready, s_axi_awaddr[11:0], s_axi_wvalid, s_axi_wready,
                 s_axi_wdata[31:0], s_axi_wstrb[3:0], s_axi_bvalid, s_axi_bready, s_axi_bresp[1:0],
                 s_axi_arvalid, s_axi_arready, s_axi_araddr[11:0], s_axi_rvalid, s_axi_rready,
@@ -145,6 +145,8 @@ These names are fixed, so that the units can be written apart and joined in ``cr
      in  overflow_count[15:0], pin_engine[63:0], pins_used[5:0], clears_waiting[4:0]
      out ind_valid, ind_memory[3:0], ind_write, ind_row[7:0], ind_write_data[127:0]
      in  ind_read_data[127:0]           (the memory that ind_memory named in the previous cycle, multiplexed in cre)
+
+The core reset synchronizer has four stages, and ``reset_core_soon`` is its second stage, two core cycles ahead of ``reset_core``.
 
 ``cre`` registers ``ind_memory`` when ``ind_valid`` is high and uses it to multiplex ``ind_read_data`` in the next cycle.
 ``idle`` is formed in ``cre`` from ``hold``, ``core_ready``, the empty pipeline and every ``queue_empty`` and ``clears_empty``.

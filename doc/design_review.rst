@@ -104,3 +104,18 @@ The status of each test is in the run records and the README.
      - minor
      - Deadlines lie less than 32,768 counts ahead and are ordered by signed distance. An arm further ahead is taken as expired.
      - bench ``timers``, ``time``
+   * - M1
+     - A way pinned 64 times: the count saturated at 63, so the 64th pin was lost and its way could be evicted after 63 unpins. Found by the message and pipeline models.
+     - serious
+     - A pin that finds its way's count at 63 increments the overflow count.
+     - pipeline model variant, bench ``races`` (to be added)
+   * - M2
+     - A clear merged at S4 and written by a free cycle at once could be applied twice, erasing the pending bit of the new fill in the next lookup. Found by the pipeline model.
+     - serious
+     - The next lookup of that set takes the S4 row and ignores the patch, and a merging lookup always writes its row.
+     - pipeline model, bench ``races``
+   * - M3
+     - With many clears waiting in one bank, the free cycle takes the lowest table entry, so an old clear can wait behind newer ones for as long as new fills for that bank keep arriving. Found by the pipeline model with a table of 3.
+     - minor
+     - None yet. The way stays masked while it waits, so no victim is wrong, but its reuse is delayed. Oldest-first selection is open.
+     - pipeline model variant (shows the starvation)

@@ -165,8 +165,8 @@ DMA pin and unpin
 A pin is never refused, so unpins always get through.
 
 - The pin table holds 32 pinned ways with a 6-bit pin count each.
-  A pin of a way already in the table increments its count (saturating at 63). A pin of a new way takes a free entry.
-- A pin that finds the table full increments the overflow count. While the overflow count is non-zero every miss returns none = 1.
+  A pin of a way already in the table increments its count. A pin of a new way takes a free entry.
+- A pin that finds the table full, or its way's count at 63, increments the overflow count. While the overflow count is non-zero every miss returns none = 1.
 - An unpin decrements the count of its entry and frees the entry at zero.
   An unpin that matches no entry decrements the overflow count if it is non-zero, and otherwise increments the UNPIN_ERRORS counter.
 - PIN_ENGINE holds, for each engine, the number of its pins minus its unpins, modulo 256.
@@ -206,6 +206,9 @@ The clear waits in a table of 16 entries until its set-state bank has a write cy
 A way stays masked for victims until its clear has been written or merged.
 A fill complete accepted at edge k never unmasks its way for a victim decided before edge k+2.
 When a clear is merged at S4 and the same update picks that way again, the way is pending for the new fill, and no later clear from before that update can erase it.
+A free-cycle write and an S4 merge may apply the same clear in one cycle. The next lookup of that set then takes the row from the S4 update and not the patch.
+A lookup that merges a clear always writes its row, even when nothing else changed.
+Among the waiting clears of one bank, the free cycle takes the one in the lowest table entry.
 
 Timer arm and disarm
 --------------------
@@ -253,6 +256,8 @@ An arm or disarm accepted in the cycle that expires the same slot takes effect, 
 Pins. An armed slot pins its way while ``always`` is 1 or its distance is at most the selected window.
 An arm whose deadline is already in the window protects its way from the edge of its acceptance by the same rule as a DMA pin (every victim decided after edge k+1).
 A disarm or expiry takes effect no later than the victim decided five edges later.
+A slot whose distance reaches its window with the time taken at edge t pins its way for every victim decided after edge t+5.
+Like a DMA engine, a timer user compares every victim with its armed way, because an arm accepted four or more edges after a miss does not protect that miss.
 
 Time count
 ----------

@@ -241,7 +241,7 @@ Timer arm and disarm
      - always
      - 1 pins the way for as long as the slot is armed
 
-The block has TIMER_SLOTS = 64 slots.
+The block has TIMER_SLOTS = 48 slots. The slot count was set at the first synthesis to the lowest value the requirements allow, because the design came out well above its planned size.
 An arm overwrites whatever the slot held. A disarm of an idle slot does nothing.
 An arm or disarm naming a slot at or above TIMER_SLOTS is ignored and counted in TIMER_ERRORS.
 ``timer_ready`` is high whenever the sweep has ended.

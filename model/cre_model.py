@@ -13,7 +13,7 @@ TIMER = 4
 IDLE = 5
 REGISTER_WRITE = 6
 
-TIMER_SLOTS = 64
+TIMER_SLOTS = 48
 PIN_ENTRIES = 32
 CONTROL_RESET = 0x2A
 TIMER_DEADLINE = 0x1000
@@ -351,9 +351,9 @@ class Protection:
     def dma(self, set_index, way, pin):
         key = (set_index, way)
         if pin:
-            if key in self.entries:
-                self.entries[key] = min(self.entries[key] + 1, 63)
-            elif len(self.entries) < PIN_ENTRIES:
+            if key in self.entries and self.entries[key] < 63:
+                self.entries[key] += 1
+            elif key not in self.entries and len(self.entries) < PIN_ENTRIES:
                 self.entries[key] = 1
             else:
                 self.overflow += 1

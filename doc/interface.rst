@@ -56,7 +56,7 @@ The reset may be released at any time relative to the other clocks.
      - The time count register and the alive flag are cleared.
      - The core sees the alive flag low, holds its last good time and suspends timer expiry.
        Timer pins keep being evaluated against the held time, so armed ways stay protected.
-       When the count runs again the core takes the first new time as a jump, which flushes every armed timer (see Time count).
+       When the count runs again the core takes the first new time as a jump, which flushes every armed timer (see Time count). A count that comes back within +1 of the last good time is no jump.
 
 After ``rst_core_n`` is released, a request can be offered on any port in every cycle. The first transfer is the one at the first edge with ready high.
 
@@ -204,7 +204,7 @@ The clear waits in a table of 16 entries until its set-state bank has a write cy
 ``fill_ready`` is high when the sweep has ended, CTRL.hold is 0 and the table has a free entry.
 
 A way stays masked for victims until its clear has been written or merged.
-A fill complete accepted at edge k never unmasks its way for a victim decided before edge k+2.
+A fill complete accepted at edge k is seen by every victim of its set decided at edge k+2 or later, by the merge if not already written, and by none decided before.
 When a clear is merged at S4 and the same update picks that way again, the way is pending for the new fill, and no later clear from before that update can erase it.
 A free-cycle write and an S4 merge may apply the same clear in one cycle. The next lookup of that set then takes the row from the S4 update and not the patch.
 A lookup that merges a clear always writes its row, even when nothing else changed.

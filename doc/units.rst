@@ -115,7 +115,7 @@ These names are fixed, so that the units can be written apart and joined in ``cr
      out ind_read_data[63:0]            (memory 8, 9 or 10, whichever ind_memory named in the previous cycle)
      out train_drop, sample_drop, queue_empty
 
-   timer_tree #(TIMER_SLOTS = 64)
+   timer_tree #(TIMER_SLOTS = 48)
      in  clk, reset, test_enable, core_ready
      in  timer_valid, timer_data[39:0]
      out timer_ready

@@ -3153,6 +3153,57 @@ package cre_tb_bench_pkg;
       set_predictor_exact(1'b0);
     endtask
 
+    // Predictor bank 1 read in every cycle by misses whose signature has bit 0 set, while six
+    // sampled misses each send one training update to bank 1. The queue takes four and the
+    // other two are dropped. A full queue with no update arriving counts nothing.
+    task predictor_queue_drops();
+      int sampled [6] = '{256, 272, 288, 304, 320, 336};
+      int others [6];
+      logic [127:0] word;
+      logic [1:0] resp;
+      logic [31:0] drops;
+      set_phase("predictor bank 1 queue full under back-to-back reads");
+      for (int i = 0; i < 6; i++) begin
+        if (set_used[sampled[i]])
+          fail($sformatf("sampled set %0d was taken before the predictor queue case", sampled[i]));
+        mark_set_used(sampled[i]);
+        others[i] = fresh_set();
+      end
+
+      // history of way 0 in each sampled set: valid, reuse 0, a bank 1 signature
+      hold_engine();
+      for (int i = 0; i < 6; i++) begin
+        word = '0;
+        word[15:0] = {1'b1, 1'b0, 14'(16'h0A41 + 16'(4 * i))};
+        indirect_write(MEM_SAMPLER, 2 * (sampled[i] / 16), word, resp);
+        if (resp != RESP_OKAY)
+          fail($sformatf("indirect write of sampler row %0d answered %0d", 2 * (sampled[i] / 16), resp));
+      end
+      release_engine();
+      write_reg(REG_PRED_DROP, 0);
+      write_reg(REG_SAMPLE_DROP, 0);
+
+      // a new estimate entry with length 4 gives T = 8, so signature bit 0 is 1
+      for (int i = 0; i < 45; i++) begin
+        logic [23:0] conn;
+        int set;
+        conn = conn_for_index({2'd3, 8'(180 + i / 4), 2'(i % 4)}, 8'hC3, 4'(i));
+        set = (i % 3 == 1 && i / 3 < 6) ? sampled[i / 3] : others[i % 6];
+        stream.push_back(lookup_word(set, 1'b0, 0, conn, i % 16, 4));
+      end
+      while (stream.size() != 0)
+        cycle();
+      wait_victims();
+      cycles(60);
+      read_value(REG_PRED_DROP, drops);
+      if (drops != 32'd2)
+        fail($sformatf("PRED_DROP reads %0d after six updates to a queue of four that could not drain, expected 2",
+                       drops));
+      expect_reg(REG_SAMPLE_DROP, 32'd0, '1, "SAMPLE_DROP with sampled misses three cycles apart");
+      write_reg(REG_PRED_DROP, 0);
+      write_reg(REG_SAMPLE_DROP, 0);
+    endtask
+
     task test_drops();
       int touched [4][$];
       logic [23:0] conn;
@@ -3211,6 +3262,7 @@ package cre_tb_bench_pkg;
       expect_reg(REG_SAMPLE_DROP, 32'd0, '1, "SAMPLE_DROP");
       read_all_registers();
       predictor_training();
+      predictor_queue_drops();
 
       hold_engine();
       touched[3].push_back(0);
@@ -3708,6 +3760,156 @@ package cre_tb_bench_pkg;
       wait_victims();
     endtask
 
+    // Victim search in every bank with each way in turn the only eligible way holding the
+    // largest rrpv, for every rrpv from 1 to 7, and last as the only eligible invalid way.
+    // Rows are written through the indirect port while the engine is held. The next way up
+    // is pending with rrpv 7 in every pass, so it must be passed over.
+    task victim_search_levels();
+      int sets [4][8];
+      int searched [$];
+      set_phase("victim_search_levels");
+      for (int b = 0; b < 4; b++)
+        for (int w = 0; w < 8; w++)
+          sets[b][w] = used_set(b);
+      for (int b = 0; b < 4; b++)
+        for (int w = 0; w < 8; w++)
+          searched.push_back(sets[b][w]);
+      for (int pass = 0; pass < 8; pass++) begin
+        int first;
+        hold_engine();
+        // rows aged by the previous pass, judged by the model
+        if (pass > 0)
+          check_sets(searched);
+        for (int b = 0; b < 4; b++)
+          for (int w = 0; w < 8; w++) begin
+            logic [127:0] row;
+            logic [1:0] resp;
+            row = '0;
+            for (int v = 0; v < 8; v++)
+              if (pass == 7)
+                row[8 * v +: 8] = v == w ? 8'h07 : (v == (w + 1) % 8 ? 8'h27 : 8'h0F);
+              else if (v == w)
+                row[8 * v +: 8] = 8'(8'h08 + pass + 1);
+              else if (v == (w + 1) % 8)
+                row[8 * v +: 8] = 8'h2F;
+              else
+                row[8 * v +: 8] = 8'(8'h08 + (v + w) % (pass + 1));
+            indirect_write(MEM_SET_STATE0 + b, sets[b][w] / 4, row, resp);
+            if (resp != RESP_OKAY)
+              fail($sformatf("indirect write of set %0d answered %0d", sets[b][w], resp));
+          end
+        release_engine();
+        for (int b = 0; b < 4; b++)
+          for (int w = 0; w < 8; w++)
+            send_lookup(miss(sets[b][w]));
+        wait_victims();
+        first = victim_log.size() - 32;
+        for (int b = 0; b < 4; b++)
+          for (int w = 0; w < 8; w++) begin
+            logic [15:0] victim;
+            victim = victim_log[first + 8 * b + w].data;
+            if (victim[8:0] != 9'(sets[b][w]) || victim[12] || victim[11:9] != 3'(w))
+              fail($sformatf("search pass %0d: set %0d (bank %0d) gave victim %04h, expected way %0d",
+                             pass, sets[b][w], b, victim, w));
+          end
+        for (int b = 0; b < 4; b++)
+          for (int w = 0; w < 8; w++)
+            send_fill(fill_word(sets[b][w], w, 1'b1, 2));
+        cycles(8);
+      end
+      hold_engine();
+      check_sets(searched);
+      release_engine();
+    endtask
+
+    // Fill completes merged into the S4 update. Hits to way 7 of the set in every cycle put a
+    // lookup of the set at S4 within two edges of each fill, and the row is then read back.
+    task merged_fill_clear();
+      int set;
+      int rrpv [4] = '{3, 1, 0, 2};
+      logic [127:0] data;
+      logic [1:0] resp;
+      set_phase("merged_fill_clear");
+      set = used_set();
+      for (int w = 0; w < 4; w++)
+        send_lookup(miss(set));
+      wait_victims();
+      for (int w = 0; w < 4; w++) begin
+        for (int i = 0; i < 10; i++)
+          offer_lookup(hit(set, 7));
+        cycles(4);
+        offer_fill(fill_word(set, w, 1'b1, rrpv[w]));
+        while ((lookup_queue.size() != 0 || fill_queue.size() != 0) && !finished)
+          cycle();
+        cycles(8);
+      end
+      wait_victims();
+      cycles(20);
+      hold_engine();
+      indirect_read(MEM_SET_STATE0 + set % 4, set / 4, data, resp);
+      if (resp != RESP_OKAY)
+        fail($sformatf("indirect read of set %0d answered %0d", set, resp));
+      else
+        for (int w = 0; w < 4; w++)
+          if (data[8 * w +: 8] != {5'b00001, 3'(rrpv[w])})
+            fail($sformatf("merged fill of set %0d way %0d with rrpv %0d reads %02h, expected %02h",
+                           set, w, rrpv[w], data[8 * w +: 8], {5'b00001, 3'(rrpv[w])}));
+      release_engine();
+    endtask
+
+    // A clear merged at S4 from every table entry into every way. Clears of two other sets of
+    // the bank wait in the lower entries while hits to a fourth set, each of which changes its
+    // row, keep the bank's write port busy, and three hits to the probed set then merge its
+    // clear. The merged way holds rrpv 3 against rrpv 4 on the ways not hit, so the next miss
+    // must pass it over.
+    task merged_fill_entries();
+      int set;
+      int busy;
+      int waiting [2];
+      set_phase("merged_fill_entries");
+      set = used_set(1);
+      busy = used_set(1);
+      waiting[0] = used_set(1);
+      waiting[1] = used_set(1);
+      for (int entry = 0; entry < 16; entry++)
+        for (int w = 0; w < 8; w++) begin
+          logic [127:0] row;
+          logic [1:0] resp;
+          logic [15:0] victim;
+          hold_engine();
+          row = '0;
+          for (int v = 0; v < 8; v++)
+            row[8 * v +: 8] = v == w ? 8'h2C : 8'h0C;
+          indirect_write(MEM_SET_STATE0 + 1, set / 4, row, resp);
+          if (resp != RESP_OKAY)
+            fail($sformatf("indirect write of set %0d answered %0d", set, resp));
+          indirect_write(MEM_SET_STATE0 + 1, busy / 4, {64'd0, {8{8'h0C}}}, resp);
+          if (resp != RESP_OKAY)
+            fail($sformatf("indirect write of set %0d answered %0d", busy, resp));
+          release_engine();
+          // the stream writes its first row at S5, so the clears wait seven cycles for it
+          for (int h = 0; h < entry + 8; h++)
+            offer_lookup(hit(busy, h % 8));
+          for (int h = 1; h <= 3; h++)
+            offer_lookup(hit(set, (w + h) % 8));
+          cycles(7);
+          for (int k = 0; k < entry; k++)
+            offer_fill(fill_word(waiting[k / 8], k % 8, 1'b0, 0));
+          offer_fill(fill_word(set, w, 1'b1, 3));
+          while ((lookup_queue.size() != 0 || fill_queue.size() != 0) && !finished)
+            cycle();
+          cycles(24);
+          send_lookup(miss(set));
+          wait_victims();
+          victim = last_victim();
+          if (victim[12] || victim[11:9] == 3'(w))
+            fail($sformatf("set %0d: victim %04h after a merged fill of way %0d with rrpv 3 behind %0d waiting clears",
+                           set, victim, w, entry));
+          send_fill(fill_word(set, victim[11:9], 1'b1, 4));
+          cycles(6);
+        end
+    endtask
+
     task test_races();
       set_phase("test_races");
       bring_up();
@@ -3716,6 +3918,9 @@ package cre_tb_bench_pkg;
       race_bursts();
       race_busy_bank();
       race_pin_table();
+      victim_search_levels();
+      merged_fill_clear();
+      merged_fill_entries();
       race_backpressure();
       race_alternating_hits();
       quiesce();
@@ -3891,6 +4096,143 @@ package cre_tb_bench_pkg;
       read_reg(REG_TIME);
     endtask
 
+    // Every slot alone, armed with its deadline passed, must expire and leave no slot armed
+    task timer_each_slot_expires();
+      int set;
+      logic [31:0] time_word;
+      set_phase("timer_each_slot_expires");
+      set = used_set();
+      for (int k = 0; k < SLOTS; k++) begin
+        send_timer(arm(k, int'(now_model) - 5, set));
+        cycles(16);
+        read_value(REG_TIME, time_word);
+        if (time_word[22:16] != 7'd0)
+          fail($sformatf("slot %0d armed alone with its deadline passed did not expire (%0d slots armed)",
+                         k, time_word[22:16]));
+      end
+    endtask
+
+    // Neighbouring slots k and k+1, both due with different distances and visible to the tree
+    // together behind four earlier slots. A third slot with a distance between theirs must
+    // expire after the nearer of the two. A wrong pick between the pair puts the nearer slot
+    // at least 8 cycles after the third, which probes of their two ways can tell.
+    task timer_neighbour_order();
+      int sets [2];
+      int filler;
+      logic [31:0] time_word;
+      set_phase("timer_neighbour_order");
+      filler = used_set();
+      for (int i = 0; i < 2; i++) begin
+        sets[i] = used_set();
+        prepare_probe(sets[i]);
+      end
+      for (int k = 0; k + 1 < SLOTS; k++)
+        for (int orientation = 0; orientation < (k % 2 == 0 ? 2 : 1); orientation++) begin
+          int near_slot;
+          int far_slot;
+          int others [5];
+          int count;
+          longint low [2];
+          longint high [2];
+          bit free_seen [2];
+          int processed;
+          int pick;
+          logic [15:0] base;
+          near_slot = orientation == 0 ? k : k + 1;
+          far_slot = orientation == 0 ? k + 1 : k;
+          count = 0;
+          for (int s = (k + 8) % SLOTS; count < 5; s = (s + 1) % SLOTS)
+            if (s != k && s != k + 1) begin
+              others[count] = s;
+              count++;
+            end
+          base = now_model;
+          for (int i = 0; i < 4; i++)
+            offer_timer(arm(others[i], int'(base) - 100, filler));
+          offer_timer(arm(far_slot, int'(base) - 20, filler));
+          offer_timer(timer_word(int'(base) - 40, near_slot, 1'b1, sets[0], 0, 0, 1'b1));
+          offer_timer(timer_word(int'(base) - 30, others[4], 1'b1, sets[1], 0, 0, 1'b1));
+          while (timer_queue.size() != 0 && !finished)
+            cycle();
+          cycles(2);
+          for (int i = 0; i < 2; i++) begin
+            low[i] = 0;
+            high[i] = 64'h7FFF_FFFF;
+            free_seen[i] = 1'b0;
+          end
+          processed = victim_log.size();
+          pick = 0;
+          for (int round = 0; round < 200 && !(free_seen[0] && free_seen[1]) && !finished; round++) begin
+            if (lookup_queue.size() == 0) begin
+              if (free_seen[pick])
+                pick = 1 - pick;
+              offer_lookup(miss(sets[pick]));
+              pick = 1 - pick;
+            end
+            cycle();
+            while (processed < victim_log.size()) begin
+              int index;
+              longint decided;
+              logic [15:0] victim;
+              victim = victim_log[processed].data;
+              decided = victim_log[processed].m + 5;
+              processed++;
+              index = int'(victim[8:0]) == sets[0] ? 0 : (int'(victim[8:0]) == sets[1] ? 1 : -1);
+              if (index < 0 || free_seen[index])
+                continue;
+              if (victim[12]) begin
+                if (decided - 4 > low[index])
+                  low[index] = decided - 4;
+              end else begin
+                high[index] = decided - 1;
+                free_seen[index] = 1'b1;
+              end
+            end
+          end
+          wait_victims();
+          if (!free_seen[0] || !free_seen[1])
+            fail($sformatf("slots %0d and %0d: a due slot never expired", near_slot, others[4]));
+          else if (low[0] == 0 || low[1] == 0)
+            fail($sformatf("slots %0d and %0d: the first probes found their ways free, so the order was not seen",
+                           near_slot, others[4]));
+          else if (low[0] >= high[1])
+            fail($sformatf("slot %0d (distance -40) expired after slot %0d (distance -30) with slot %0d (distance -20) due beside it: free by %0d, pinned until %0d",
+                           near_slot, others[4], far_slot, high[1], low[0]));
+          for (int i = 0; i < 2; i++) begin
+            send_fill(fill_word(sets[i], 0, 1'b0, 0));
+            cycles(4);
+          end
+          cycles(8);
+          read_value(REG_TIME, time_word);
+          if (time_word[22:16] != 7'd0)
+            fail($sformatf("slots %0d and %0d: %0d slots still armed after the order case", near_slot,
+                           far_slot, time_word[22:16]));
+        end
+    endtask
+
+    // Every slot armed with always on way 7 of a set whose other ways are pending: the
+    // miss must find no victim
+    task timer_always_way();
+      int set;
+      set_phase("timer_always_way");
+      set = used_set();
+      for (int w = 0; w < 7; w++)
+        send_lookup(miss(set));
+      wait_victims();
+      for (int k = 0; k < SLOTS; k++) begin
+        logic [15:0] victim;
+        send_timer(timer_word(int'(now_model) + 1000, k, 1'b1, set, 7, 0, 1'b1));
+        cycles(2);
+        send_lookup(miss(set));
+        wait_victims();
+        victim = last_victim();
+        if (!victim[12])
+          fail($sformatf("slot %0d pins way 7 of set %0d always, but the miss gave victim %04h", k, set, victim));
+        send_timer(disarm(k));
+        cycles(6);
+      end
+    endtask
+
     task test_timers();
       int probe_sets [8];
       logic [15:0] now;
@@ -4021,6 +4363,9 @@ package cre_tb_bench_pkg;
 
       timer_expiry_order();
       timer_arm_against_expiry();
+      timer_each_slot_expires();
+      timer_always_way();
+      timer_neighbour_order();
 
       set_phase("every slot armed");
       for (int i = 0; i < SLOTS; i++)

@@ -1,0 +1,44 @@
+Trial netlist and first placement
+=================================
+
+The first flat synthesis of the whole RTL on the approved list (SS, RVT and LVT, ``-noabc``, no adder map) gave 67,438 cells and 16,364 um2 of cell area with 64 timer slots.
+A second synthesis that kept every module showed where the cells go:
+
+.. code-block:: text
+
+   21035 2.52E+03 timer_tree$cre.u_timer_tree
+    9202 1.13E+03 pin_table$cre.u_pin_table
+    6582  732.514 timer_min_tree$cre.u_timer_tree.u_min_tree
+    3819  494.364 estimator$cre.g_estimator[0].u_estimator      (four copies alike)
+    2955   344.38 axi_regs$cre.u_axi_regs
+    2330  259.991 victim_select$cre.g_victim_select[3]         (four copies alike)
+
+The timer tree and its tournament tree take 27,600 cells at 64 slots, about 430 a slot, against a plan that expected the whole block near 41,000 cells after synthesis.
+No unit was shrunk. The slot count is the only size knob that the requirements give, so ``TIMER_SLOTS`` was set to 48, the lowest allowed value, which came nearest the planned size.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Slots
+     - Cells after synthesis
+     - Cell area (um2)
+     - Placed WNS at SS (ps)
+     - Placed TNS (ns)
+   * - base-64
+     - 64
+     - 68,445
+     - 16,364
+     - -51.6
+     - -0.93
+   * - base-48
+     - 48
+     - 62,422
+     - 15,843
+     - -43.1
+     - -1.82
+
+Both placements are within the 60 ps that the plan allows before routing.
+The placed count is still about 12,000 above the 50,000 estimate before the clock tree and hold buffers are added. This stands as an open item, since the requirements call the 50,000 an estimate and the locked ceiling of 100,000 cells holds.
+
+The picture of the 48-slot placement shows the logic gathered around the timer tree in the west leg and an empty strip along the west edge. Not checked yet: the density map by region, the worst paths by unit after placement, and the floorplan check, whose run on this database was not recorded before the next run replaced it.

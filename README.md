@@ -1,0 +1,69 @@
+# CRE: context replacement engine
+
+The CRE picks the victim way for every miss of the context cache of a 2x200G RDMA NIC (4,096 connection contexts, 8-way over 512 sets).
+It takes one lookup per core cycle from the tag pipeline, keeps per-set re-reference state, per-connection reuse and traffic estimates, a sampled re-reference predictor and a table of DMA and timer pins, and returns the victim of a miss 5 cycles after the miss is accepted.
+The block is implemented flat in ASAP7 at 850 MHz on a yield-approved subset of the cell library, with 11 SRAM macros, in an L-shaped outline that wraps a corner of the context data banks.
+
+![Placed CRE block](doc/images/cre_placed.png)
+
+*Placement of the trial run (flow run of 22:18 on the RTL of commit `69d2fad`): the notch at the north-east holds the data banks, the four estimate banks stand on the south edge, the set-state banks on the north edge of the west leg.*
+
+**Status: not signed off.** The RTL, testbench, reference model, protocol models, constraints and the flow through placement are in place. Clock tree, routing, GDS and the sign-off run of every check have not been run yet; `signoff/pending` lists every open check with its reason.
+
+## Targets and results
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Lookup rate in the workload | 100% | 100.00% | `signoff run --only bench`, commit `8f48952` |
+| Victim latency | at most 6 cycles | 5 | same run |
+| Estimators against the bit-true model | exact | exact (every estimate and set-state row of both cases) | same run, `+test=bittrue`, `+test=victims` |
+| Testbench runs | all pass | 12 of 12 | same run |
+| Mutants caught, all modules | 85% (26 of 30) | 29 of 30 (one sampler sweep mutant survives; no test can see it, since nothing reaches the memory during the sweep) | `signoff run --only mutants`, bench of this commit |
+| Mutants caught, control logic | 70% (14 of 20) | 18 of 20 | same run |
+| Coverage of lines and branches | 90% | 99.9% of lines, 99.3% of branches | `signoff run --only coverage`, commit `8f48952` |
+| Core clock | 1,176 ps at SS | placed WNS -43 ps, TNS -1.82 ns (not yet routed) | flow run of 22:18, `3_detailed_place.rpt` |
+| Size | about 50,000 placed instances | 62,422 cells after synthesis with 48 timer slots | flow run of 22:18, `synth_stat.txt` |
+| Cells off the approved list | none | none in the synthesized netlist | `make check-cells-synth` on that run |
+| SLVT share | at most 28% | 0% (RVT and LVT only) | same |
+| Protocol and pipeline models | no error | 8 configurations pass, largest 4.4M states | `make -C formal model` |
+| Setup and hold in both modes, IR drop, DRC, LVS, power | see the locked limits | not run yet | |
+
+The synthesized size is well above the planned 41,000 cells, because the timer tree alone takes about 20,000 cells at 48 slots (26,108 at 64). The slot count is at the lowest value the requirements allow.
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | the SystemVerilog RTL, one module per file, top module `cre` |
+| `tb/` | the self-checking top-level testbench, twelve runs |
+| `model/` | the Python reference model and the generator of `tests/cases/` |
+| `formal/` | Murphi models of the message protocol and the set-state pipeline (`make -C formal model`, outside CI) |
+| `constraints/` | functional and shift-mode SDC |
+| `flow/` | the block's flow scripts (setup, floorplan, pins, power grid, scan, clock) on ORFS |
+| `scripts/` | the approved cell list, the netlist cell check and the floorplan check |
+| `signoff/` | the sign-off configuration, the locked limits and the pending list |
+| `doc/` | the plan, the interface specification, unit boundaries, verification plan, estimator derivation, protocol models, review table and integration notes |
+| `runs/` | the table of flow runs and the run records |
+| `sim/` | behavioural models of the SRAM macros with the LEF pins, and of the clock-gate cell for plain simulation |
+
+## Tools
+
+The project needs the installed ASAP7 kit and OpenROAD flow scripts (`$FLOW_HOME`), Yosys with `read_slang`, OpenROAD, OpenSTA, Verilator, Python 3 and the machine's `signoff` command, which is the project's sign-off: only its `SIGNOFF PASS` on a whole run counts as signed off. `rumur` (Debian) runs the protocol models.
+
+## Commands
+
+| Command | What it does |
+|---|---|
+| `make ci` | the test command: `signoff run` of lock, design, bench and mutants, the cell-check faults, the flow through placement, `signoff run --early` on the placed database, and the floorplan check |
+| `make cells` | builds the approved cell list under `build/cells/` |
+| `make synth`, `make floorplan`, `make place` | the flow stages, each saving its database under `build/flow/` |
+| `make -C formal model` | the Murphi models |
+| `python3 model/gen_cases.py` | regenerates `tests/cases/` |
+
+`build/` is a link to a folder outside the checkout on the development machine and an empty folder elsewhere; every result is rebuilt from committed files.
+
+## Open items
+
+- Clock tree, routing, GDS, the full sign-off run and the views for hand-off are not done.
+- Placed setup misses by 43 ps at SS, and the placed count is above the planned 50,000.
+- A waiting fill clear can be delayed by newer clears of its bank, because the free write cycle takes the lowest table entry (review table, case M3).

@@ -15,7 +15,7 @@ Cells are standard-cell instances, macros aside.
      - Hold WNS (ps)
      - Overflow
      - DRC
-     - Cell area (um2)
+     - Area, cells and macros (um2)
      - Cells
      - Record
    * - count-64
@@ -50,4 +50,15 @@ Cells are standard-cell instances, macros aside.
      - 
      - 15,843 (synthesis), 16,687 (placed)
      - 62,422 (synthesis)
+     - :doc:`trial-netlist`
+   * - base-48b
+     - ``6964ca4``
+     - detailed placement
+     - -22.5
+     - -0.85
+     - 
+     - 
+     - 
+     - 15,809 (synthesis), 16,683 (placed)
+     - 62,129 (synthesis), 65,809 placed instances
      - :doc:`trial-netlist`

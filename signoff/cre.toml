@@ -25,6 +25,15 @@ name = "time_gray*"
 modes = ["func"]
 input_ns = [0.0, 2.0]
 
+# SCAN PORTS IN THE FUNCTIONAL MODE
+# The chains are idle with scan_en at 0, but their ports keep a budget: the
+# tightest functional one, that of the lookup port.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.47]
+output_ns = [0.0, 0.47]
+
 # SHIFT MODE BUDGETS
 # The tester's scan budgets. Every other port keeps at least the tightest functional budget.
 [[timing.port]]

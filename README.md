@@ -21,10 +21,11 @@ The block is implemented flat in ASAP7 at 850 MHz on a yield-approved subset of 
 | Mutants caught, all modules | 85% (26 of 30) | 29 of 30 (one sampler sweep mutant survives; no test can see it, since nothing reaches the memory during the sweep) | `signoff run --only mutants`, bench of this commit |
 | Mutants caught, control logic | 70% (14 of 20) | 18 of 20 | same run |
 | Coverage of lines and branches | 90% | 99.9% of lines, 99.3% of branches | `signoff run --only coverage`, commit `8f48952` |
-| Core clock | 1,176 ps at SS | placed WNS -43 ps, TNS -1.82 ns (not yet routed) | flow run of 22:18, `3_detailed_place.rpt` |
-| Size | about 50,000 placed instances | 62,422 cells after synthesis with 48 timer slots | flow run of 22:18, `synth_stat.txt` |
-| Cells off the approved list | none | none in the synthesized netlist | `make check-cells-synth` on that run |
-| SLVT share | at most 28% | 0% (RVT and LVT only) | same |
+| Core clock | 1,176 ps at SS | placed WNS -22.5 ps, TNS -0.85 ns (not yet routed) | flow run base-48b (23:05, commit `6964ca4`), `3_detailed_place.rpt` |
+| Size | about 50,000 placed instances | 62,129 cells after synthesis, 65,809 placed instances (taps and port buffers included) before the clock tree, with 48 timer slots | flow run base-48b |
+| Utilization of the L at placement | 53% | 52.9% (cells and macros over the L) | `scripts/check_floorplan.py` on base-48b |
+| Cells off the approved list | none | none in the synthesized netlist | `make check-cells-synth` on base-48 |
+| SLVT share | at most 28% | 0% of the placed instances (RVT and LVT only) | base-48b placed database |
 | Protocol and pipeline models | no error | 8 configurations pass, largest 4.4M states | `make -C formal model` |
 | Setup and hold in both modes, IR drop, DRC, LVS, power | see the locked limits | not run yet | |
 
@@ -65,5 +66,5 @@ The project needs the installed ASAP7 kit and OpenROAD flow scripts (`$FLOW_HOME
 ## Open items
 
 - Clock tree, routing, GDS, the full sign-off run and the views for hand-off are not done.
-- Placed setup misses by 43 ps at SS, and the placed count is above the planned 50,000.
+- Placed setup misses by 22.5 ps at SS, and the placed count is above the planned 50,000.
 - A waiting fill clear can be delayed by newer clears of its bank, because the free write cycle takes the lowest table entry (review table, case M3).

@@ -45,3 +45,17 @@ All three placements are within the 60 ps that the plan allows before routing.
 The placed count is still about 12,000 above the 50,000 estimate before the clock tree and hold buffers are added. This stands as an open item, since the requirements call the 50,000 an estimate and the locked ceiling of 100,000 cells holds.
 
 The picture of the 48-slot placement shows the logic gathered around the timer tree in the west leg and an empty strip along the west edge. Not checked yet: the density map by region, the worst paths by unit after placement, and the floorplan check, whose run on this database was not recorded before the next run replaced it.
+
+The worst paths of base-48b are all in one estimator bank, from the S2 forward select to the S3 estimate registers. The select register drives all 128 bits of the row through a buffer chain:
+
+.. code-block:: text
+
+   Startpoint: g_estimator[3].u_estimator.s2_forward[3]   Endpoint: ...s3_reuse_estimate[5]
+    87.2 QN ->155.8 BUFx5 (fo 3) ->281.2 BUFx2 ->373.7 BUFx5 (fo 26) ->487.4 BUFx6f (fo 32)
+    -> ... OAI22/OR3/AOI221/MAJ/XNOR ... -> 1122.0 arrival
+   1141.0 (35 ps uncertainty) - 41.5 setup = 1099.5 required          -22.5 slack (VIOLATED)
+
+The next nine endpoints are in the same bank, from -17 to -22 ps. The place stage runs no timing repair, so the fix (a duplicated select register per row quarter, or repair after the tree) is for the next run.
+Two earlier placements that were not kept showed -374 ps from combinational AXI readies and an unregistered fill input, both since fixed in the RTL, and a 63 ns slew on ``scan_en``, which the scan step now buffers.
+
+The four set-state macros stand in two facing pairs on the north edge of the west leg, the east one in the corner against the notch's vertical edge. The vertical edge is only about 97 um long and also carries the DMA and fill pins, so it could not hold four 33.6 um macros as the plan has them.

@@ -32,7 +32,8 @@ FLOW_FAULTS = $(FLOW_WORK)/faults
 # The approved-cell target comes first where the project's Makefile has it.
 FLOW_CELLS = $(if $(filter %/cells.mk cells.mk,$(MAKEFILE_LIST)),cells)
 
-.PHONY: synth floorplan place flow-picture flow-timing flow-clean flow-count check-floorplan check-floorplan-faults
+.PHONY: synth floorplan place cts grt route finish flow-picture flow-timing flow-clean flow-count \
+  check-floorplan check-floorplan-faults
 
 # STAGES
 # A synthesis starts from an empty work area, so that no database of an older netlist survives.
@@ -47,18 +48,36 @@ floorplan: $(FLOW_CELLS)
 place: $(FLOW_CELLS)
 	@echo "ORFS place: $(FLOW_RESULTS)"
 	@$(ORFS) FLOW_VARIANT=$(FLOW_VARIANT) place
-	$(flow_picture)
+	$(call flow_picture,$(FLOW_PLACED),$(FLOW_WORK)/reports/place.png)
+
+cts: $(FLOW_CELLS)
+	@echo "ORFS cts: $(FLOW_RESULTS)"
+	@$(ORFS) FLOW_VARIANT=$(FLOW_VARIANT) cts
+
+grt: $(FLOW_CELLS)
+	@echo "ORFS global route: $(FLOW_RESULTS)"
+	@$(ORFS) FLOW_VARIANT=$(FLOW_VARIANT) grt
+
+route: $(FLOW_CELLS)
+	@echo "ORFS route: $(FLOW_RESULTS)"
+	@$(ORFS) FLOW_VARIANT=$(FLOW_VARIANT) route
+
+# Final database, netlist, parasitics and GDS, then the routed picture
+finish: $(FLOW_CELLS)
+	@echo "ORFS finish: $(FLOW_RESULTS)"
+	@$(ORFS) FLOW_VARIANT=$(FLOW_VARIANT) finish
+	$(call flow_picture,$(FLOW_RESULTS)/6_final.odb,$(FLOW_WORK)/reports/final.png)
 
 flow-picture:
-	$(flow_picture)
+	$(call flow_picture,$(FLOW_PLACED),$(FLOW_WORK)/reports/place.png)
 
-# Layout picture of the placed block, supply nets hidden, drawn without a display
+# Layout picture of a database ($(1)) into $(2), supply nets hidden, drawn without a display
 define flow_picture
 	mkdir -p -m 700 $(FLOW_WORK)/objects/xdg
-	printf '%s\n' 'read_db $(FLOW_PLACED)' \
-	  'save_image -width 1600 -display_option {Nets/Power false} -display_option {Nets/Ground false} $(FLOW_WORK)/reports/place.png' \
+	printf '%s\n' 'read_db $(1)' \
+	  'save_image -width 1600 -display_option {Nets/Power false} -display_option {Nets/Ground false} $(2)' \
 	  | QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(FLOW_WORK)/objects/xdg openroad -no_init
-	test -s $(FLOW_WORK)/reports/place.png
+	test -s $(2)
 endef
 
 # Setup at the slow corner, with placement parasitics and the SDC's derates

@@ -48,6 +48,12 @@ modes = ["shift"]
 input_ns = [0.0, 0.47]
 output_ns = [0.0, 0.47]
 
+# POWER
+# Package bumps on a 50 um pitch for each rail, on the M9 straps (written by scripts/bump_points.py)
+[power]
+sources.VDD = [["M9", 29.7, 25.0], ["M9", 72.9, 25.0], ["M9", 126.9, 25.0], ["M9", 170.1, 25.0], ["M9", 29.7, 75.0], ["M9", 72.9, 75.0], ["M9", 126.9, 75.0], ["M9", 170.1, 75.0], ["M9", 29.7, 125.0], ["M9", 72.9, 125.0], ["M9", 29.7, 175.0], ["M9", 72.9, 175.0]]
+sources.VSS = [["M9", 45.9, 50.0], ["M9", 99.9, 50.0], ["M9", 153.9, 50.0], ["M9", 197.1, 50.0], ["M9", 45.9, 100.0], ["M9", 99.9, 100.0], ["M9", 45.9, 150.0], ["M9", 99.9, 150.0]]
+
 # MACROS
 [[macro]]
 name = "fakeram_256x128"

@@ -1,4 +1,5 @@
 import re
+import subprocess
 import sys
 from pathlib import Path
 
@@ -12,6 +13,16 @@ DECLARATION = re.compile(r"^\s*(input|output|inout)\s+(?:\[(\d+):(\d+)\]\s+)?(" 
 def fail(tool, message):
     print(f"{tool}: {message}", file=sys.stderr)
     sys.exit(2)
+
+
+def run_logged(command, log, timeout, fail_with):
+    with log.open("w") as stream:
+        try:
+            result = subprocess.run(command, stdout=stream, stderr=subprocess.STDOUT, timeout=timeout)
+        except subprocess.TimeoutExpired:
+            fail_with(f"{command[0]} timed out after {timeout} s, see {log}")
+    if result.returncode != 0:
+        fail_with(f"{command[0]} exited with {result.returncode}, see {log}")
 
 
 class Instance:

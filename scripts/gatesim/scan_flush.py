@@ -2,13 +2,12 @@
 import argparse
 import random
 import re
-import subprocess
 import sys
 import time
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
-from netlist import Netlist  # noqa: E402
+from netlist import Netlist, run_logged  # noqa: E402
 
 HERE = Path(__file__).resolve().parent
 CHAINS = 10
@@ -40,13 +39,7 @@ def read_chains(path):
 
 
 def run(command, log, timeout):
-    with log.open("w") as stream:
-        try:
-            result = subprocess.run(command, stdout=stream, stderr=subprocess.STDOUT, timeout=timeout)
-        except subprocess.TimeoutExpired:
-            fail(f"{command[0]} timed out after {timeout} s, see {log}")
-    if result.returncode != 0:
-        fail(f"{command[0]} exited with {result.returncode}, see {log}")
+    run_logged(command, log, timeout, fail)
 
 
 def simulate(args, work, cycles):

@@ -1,12 +1,11 @@
 #!/usr/bin/env python3
 import argparse
-import subprocess
 import sys
 import time
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
-from netlist import Netlist  # noqa: E402
+from netlist import Netlist, run_logged  # noqa: E402
 
 HERE = Path(__file__).resolve().parent
 
@@ -39,13 +38,7 @@ def fail(message):
 
 
 def run(command, log, timeout):
-    with log.open("w") as stream:
-        try:
-            result = subprocess.run(command, stdout=stream, stderr=subprocess.STDOUT, timeout=timeout)
-        except subprocess.TimeoutExpired:
-            fail(f"{command[0]} timed out after {timeout} s, see {log}")
-    if result.returncode != 0:
-        fail(f"{command[0]} exited with {result.returncode}, see {log}")
+    run_logged(command, log, timeout, fail)
 
 
 def main():

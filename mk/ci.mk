@@ -5,7 +5,7 @@ CI_PLACED ?= build/flow/results/asap7/cre/base/3_place.odb
 
 # Runs on every landing. Each step stops the run when it fails.
 ci:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j 8 --out build/signoff/ci-function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci-function
 	$(MAKE) check-cells-faults
 	$(MAKE) place
 	$(MAKE) check-cells-synth

@@ -31,6 +31,13 @@ The block is implemented flat in ASAP7 at 850 MHz on a yield-approved subset of 
 
 The synthesized size is well above the planned 41,000 cells, because the timer tree alone takes about 20,000 cells at 48 slots (26,108 at 64). The slot count is at the lowest value the requirements allow.
 
+## RTL freeze
+
+The RTL is frozen at commit `20f2227`, the last change to `rtl/`.
+The first pass through the clock tree and routing called for no RTL change.
+From here an RTL change needs a reason from a report, a review or a failing test, given in its commit message.
+Coverage is part of CI since the freeze: `signoff run --only coverage` on this RTL measured 99.9% of lines and 99.3% of branches (run `build/signoff/coverage` at commit `afdcffb`, RTL of `20f2227`).
+
 ## Layout of the repository
 
 | Folder | Contents |
@@ -40,8 +47,8 @@ The synthesized size is well above the planned 41,000 cells, because the timer t
 | `model/` | the Python reference model and the generator of `tests/cases/` |
 | `formal/` | Murphi models of the message protocol and the set-state pipeline (`make -C formal model`, outside CI) |
 | `constraints/` | functional and shift-mode SDC |
-| `flow/` | the block's flow scripts (setup, floorplan, pins, power grid, scan, clock) on ORFS |
-| `scripts/` | the approved cell list, the netlist cell check and the floorplan check |
+| `flow/` | the block's flow scripts on ORFS (setup, floorplan, pins, power grid, scan, and the clock stage before and after the tree) |
+| `scripts/` | the approved cell list, the netlist cell check, the floorplan check, the gate-level scan flush and reset check (`gatesim/`), the utilization, clock and count checks (`physchecks/`) and the bump points of the power analysis |
 | `signoff/` | the sign-off configuration, the locked limits and the pending list |
 | `doc/` | the plan, the interface specification, unit boundaries, verification plan, estimator derivation, protocol models, review table and integration notes |
 | `runs/` | the table of flow runs and the run records |
@@ -49,15 +56,18 @@ The synthesized size is well above the planned 41,000 cells, because the timer t
 
 ## Tools
 
-The project needs the installed ASAP7 kit and OpenROAD flow scripts (`$FLOW_HOME`), Yosys with `read_slang`, OpenROAD, OpenSTA, Verilator, Python 3 and the machine's `signoff` command, which is the project's sign-off: only its `SIGNOFF PASS` on a whole run counts as signed off. `rumur` (Debian) runs the protocol models.
+The project needs the installed ASAP7 kit and OpenROAD flow scripts (`$FLOW_HOME`), Yosys with `read_slang`, OpenROAD, OpenSTA, Verilator, Icarus Verilog (the gate-level scan flush and reset check), Python 3 and the machine's `signoff` command, which is the project's sign-off: only its `SIGNOFF PASS` on a whole run counts as signed off. `rumur` (Debian) runs the protocol models.
 
 ## Commands
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: `signoff run` of lock, design, bench and mutants, the cell-check faults, the flow through placement, `signoff run --early` on the placed database, and the floorplan check |
+| `make ci` | the test command: `signoff run` of lock, design, bench, coverage and mutants, the cell-check faults, the flow through placement, `signoff run --early` on the placed database, and the floorplan check |
+| `make signoff` | the whole pass from an empty `build/`: synthesis through GDS, `signoff run` of every check in both modes with `--record`, the bad inputs of the project's own checks, then the own checks |
 | `make cells` | builds the approved cell list under `build/cells/` |
-| `make synth`, `make floorplan`, `make place` | the flow stages, each saving its database under `build/flow/` |
+| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `finish` | the flow stages, each saving its database under `build/flow/` |
+| `make signoff-own` | the project's own checks on the final results: approved cells and SLVT share, scan flush through every chain, four-state reset check, utilization of the L, clock latencies, placed count |
+| `make signoff-own-faults` | each own check on a bad input, which must fail for its own reason |
 | `make -C formal model` | the Murphi models |
 | `python3 model/gen_cases.py` | regenerates `tests/cases/` |
 

@@ -62,3 +62,25 @@ Cells are standard-cell instances, macros aside.
      - 15,809 (synthesis), 16,683 (placed)
      - 62,129 (synthesis), 65,809 placed instances
      - :doc:`trial-netlist`
+   * - trial (``devA``)
+     - ``afdcffb`` flow files, base-48b placement
+     - global route; detailed route stopped in its first repair iteration
+     - +6.1 (margins included)
+     - 0.0
+     - met with 10 ps margin
+     - 0
+     - 18,782 after the first iteration
+     - 
+     - 
+     - :doc:`first-pass`
+   * - pass-1 (``base``)
+     - ``afdcffb``
+     - global route (detailed route running)
+     - +5.1 (margins included)
+     - 0.0
+     - met with 10 ps margin
+     - 0
+     - 26,767 after the first iteration
+     - 
+     - 62,118 (synthesis), 75,577 placed instances at global route
+     - :doc:`first-pass`

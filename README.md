@@ -8,7 +8,7 @@ The block is implemented flat in ASAP7 at 850 MHz on a yield-approved subset of 
 
 *Placement of the trial run (flow run of 22:18 on the RTL of commit `69d2fad`): the notch at the north-east holds the data banks, the four estimate banks stand on the south edge, the set-state banks on the north edge of the west leg.*
 
-**Status: not signed off.** The RTL, testbench, reference model, protocol models, constraints and the flow through placement are in place. Clock tree, routing, GDS and the sign-off run of every check have not been run yet; `signoff/pending` lists every open check with its reason.
+**Status: not signed off.** The RTL is frozen. The flow has run from synthesis through the clock tree and global route (pass 1, flow files of commit `afdcffb`), with setup and hold met at both corners on global-route parasitics. Detailed routing, GDS and the sign-off run of every check on the routed design are not finished in this record; `signoff/pending` lists every open check with its reason, and `runs/first-pass.rst` records the pass.
 
 ## Targets and results
 
@@ -20,14 +20,18 @@ The block is implemented flat in ASAP7 at 850 MHz on a yield-approved subset of 
 | Testbench runs | all pass | 12 of 12 | same run |
 | Mutants caught, all modules | 85% (26 of 30) | 29 of 30 (one sampler sweep mutant survives; no test can see it, since nothing reaches the memory during the sweep) | `signoff run --only mutants`, bench of this commit |
 | Mutants caught, control logic | 70% (14 of 20) | 18 of 20 | same run |
-| Coverage of lines and branches | 90% | 99.9% of lines, 99.3% of branches | `signoff run --only coverage`, commit `8f48952` |
-| Core clock | 1,176 ps at SS | placed WNS -22.5 ps, TNS -0.85 ns (not yet routed) | flow run base-48b (23:05, commit `6964ca4`), `3_detailed_place.rpt` |
-| Size | about 50,000 placed instances | 62,129 cells after synthesis, 65,809 placed instances (taps and port buffers included) before the clock tree, with 48 timer slots | flow run base-48b |
-| Utilization of the L at placement | 53% | 52.9% (cells and macros over the L) | `scripts/check_floorplan.py` on base-48b |
+| Coverage of lines and branches | 90% | 99.9% of lines, 99.3% of branches | `signoff run --only coverage` (`build/signoff/coverage`), commit `afdcffb`, RTL of `20f2227` |
+| Core clock, after the tree | 1,176 ps at SS and FF | setup +5.1 ps and hold met with the flow's 5 and 10 ps margins, placement parasitics | pass 1, `4_1_cts.log` |
+| Core clock, at global route | 1,176 ps at SS and FF | setup +5.1 ps and hold met with the same margins, global-route parasitics (not yet extracted) | pass 1, `5_1_grt.log` |
+| `clk_axi` to `clk_core` latency at the exchange registers (R8) | within 30 ps at SS and FF | +0.2 ps at SS, -3.8 ps at FF (placement parasitics, an estimate) | `make check-clocks` on pass 1's `4_1_cts.odb` |
+| Global-route overflow | none | none, 24.3% of the derated resources used | pass 1, `5_1_grt.log` |
+| Size | about 50,000 placed instances | 62,118 cells after synthesis; 75,577 placed instances at global route (taps, tree, 7,309 hold buffers included), 1.51 times the estimate | `signoff --only size`; `make check-count` on pass 1's `5_1_grt.odb` |
+| Utilization of the L at placement | 53% | 52.0% (cells without taps, and macros, over the L) | `make check-utilization` on pass 1's `3_place.odb` |
+| Scan chains | ten, balanced in each domain | 8 x 925/926 on `clk_core`, 312 on `clk_axi`, 20 on `clk_tb`; all ten flush in a gate-level shift simulation | `make scan-flush` on the netlist of pass 1's `5_1_grt.odb` |
 | Cells off the approved list | none | none in the synthesized netlist | `make check-cells-synth` on base-48 |
 | SLVT share | at most 28% | 0% of the placed instances (RVT and LVT only) | base-48b placed database |
 | Protocol and pipeline models | no error | 8 configurations pass, largest 4.4M states | `make -C formal model` |
-| Setup and hold in both modes, IR drop, DRC, LVS, power | see the locked limits | not run yet | |
+| Sign-off of the routed design (setup and hold in both modes at SS, TT and FF on extracted parasitics, IR drop, DRC, LVS, power) | see the locked limits | not run yet | |
 
 The synthesized size is well above the planned 41,000 cells, because the timer tree alone takes about 20,000 cells at 48 slots (26,108 at 64). The slot count is at the lowest value the requirements allow.
 
@@ -75,6 +79,8 @@ The project needs the installed ASAP7 kit and OpenROAD flow scripts (`$FLOW_HOME
 
 ## Open items
 
-- Clock tree, routing, GDS, the full sign-off run and the views for hand-off are not done.
-- Placed setup misses by 22.5 ps at SS, and the placed count is above the planned 50,000.
+- Detailed routing, GDS, the full sign-off run in both modes and its record in `runs/signoff.csv`, and the views for hand-off are not finished.
+- The placed count is 1.51 times the 50,000 estimate at global route; the timer tree and 7,309 hold buffers (most on scan inputs) account for most of the excess. `make check-count` fails.
+- OpenROAD crashes in `set_load` when the SDC is read again after the tree (signal 11 in `delaysInvalidFromFanin`); the second reading skips drivers and loads (`runs/first-pass.rst`).
+- With `scan_en` at 0, five chains end on flops without reset, so their `scan_out` is unknown after reset. The interface specification defines `scan_out` only in the shift mode; the four-state check watches it without counting it.
 - A waiting fill clear can be delayed by newer clears of its bank, because the free write cycle takes the lowest table entry (review table, case M3).

@@ -52,7 +52,7 @@ These are the flow's own figures (late arrival at SS, early at FF, placement par
 The port registers of ``clk_core`` spread over 64.0 ps at SS (379.6 to 443.6 ps) and 47.5 ps at FF.
 
 Repair after the tree ran at SS and FF with a setup margin of 5 ps and a hold margin of 10 ps.
-The flow leaves ``scan_en`` free, so hold repair also sees the shift paths, and most hold buffers went on scan inputs.
+The flow leaves ``scan_en`` free, so hold repair also sees the shift paths. The worst hold endpoints named in the repair logs are scan inputs, and at global route 1,346 of the 8,016 ``hold*`` buffers drive a scan input directly; how the rest divide between shift and functional paths was not counted.
 
 .. list-table::
    :header-rows: 1

@@ -80,7 +80,7 @@ The project needs the installed ASAP7 kit and OpenROAD flow scripts (`$FLOW_HOME
 ## Open items
 
 - Detailed routing, GDS, the full sign-off run in both modes and its record in `runs/signoff.csv`, and the views for hand-off are not finished.
-- The placed count is 1.51 times the 50,000 estimate at global route; the timer tree and 7,309 hold buffers (most on scan inputs) account for most of the excess. `make check-count` fails.
+- The placed count is 1.51 times the 50,000 estimate at global route; the timer tree and 7,309 hold buffers account for most of the excess. `make check-count` fails.
 - OpenROAD crashes in `set_load` when the SDC is read again after the tree (signal 11 in `delaysInvalidFromFanin`); the second reading skips drivers and loads (`runs/first-pass.rst`).
 - With `scan_en` at 0, five chains end on flops without reset, so their `scan_out` is unknown after reset. The interface specification defines `scan_out` only in the shift mode; the four-state check watches it without counting it.
 - A waiting fill clear can be delayed by newer clears of its bank, because the free write cycle takes the lowest table entry (review table, case M3).

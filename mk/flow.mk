@@ -32,7 +32,7 @@ FLOW_FAULTS = $(FLOW_WORK)/faults
 # The approved-cell target comes first where the project's Makefile has it.
 FLOW_CELLS = $(if $(filter %/cells.mk cells.mk,$(MAKEFILE_LIST)),cells)
 
-.PHONY: synth floorplan place cts grt route finish flow-picture flow-timing flow-clean flow-count \
+.PHONY: synth floorplan place cts grt route finish eco flow-picture flow-timing flow-clean flow-count \
   check-floorplan check-floorplan-faults
 
 # STAGES
@@ -67,6 +67,23 @@ finish: $(FLOW_CELLS)
 	@echo "ORFS finish: $(FLOW_RESULTS)"
 	@$(ORFS) FLOW_VARIANT=$(FLOW_VARIANT) finish
 	$(call flow_picture,$(FLOW_RESULTS)/6_final.odb,$(FLOW_WORK)/reports/final.png)
+
+# ECO
+# Repair on extracted parasitics of the routed database, then an incremental route, as a flow
+# variant of its own that the final report and GDS steps finish.
+ECO_VARIANT = eco
+ECO_RESULTS = $(FLOW_WORK)/results/asap7/cre/$(ECO_VARIANT)
+
+eco:
+	rm -rf $(foreach area,results logs reports objects,$(FLOW_WORK)/$(area)/asap7/cre/$(ECO_VARIANT))
+	mkdir -p $(ECO_RESULTS)
+	cp $(FLOW_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_0_routed.odb
+	cp $(FLOW_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_0_routed.sdc
+	cp $(FLOW_RESULTS)/6_final.spef $(FLOW_RESULTS)/5_route.sdc $(ECO_RESULTS)/
+	@$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
+	test -s $(ECO_RESULTS)/6_1_fill.odb
+	@$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-6_final.sdc do-gds
+	$(call flow_picture,$(ECO_RESULTS)/6_final.odb,$(FLOW_WORK)/reports/eco.png)
 
 flow-picture:
 	$(call flow_picture,$(FLOW_PLACED),$(FLOW_WORK)/reports/place.png)

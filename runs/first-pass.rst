@@ -103,3 +103,81 @@ The violations after the first iteration were mostly end-of-line keep-outs and s
    Recheck             10   3916      0   2488      0    698      0    159      0     43      0      5
    Short                0   2129     91    571     24    166     23    118     12     76      2      1
    eolKeepOut           0   9510      0   1130      0    508      0     42      0     18      0      0
+
+The second route converged in 1 h 35 min (29.8 GB peak), with no antenna violation by ``check_antennas``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - last
+   * - Violations
+     - 26,767
+     - 4,279
+     - 3,426
+     - 118
+     - 22
+     - 0
+
+The routed signal wiring is 551,531 um with 778,689 vias, on M2 to M7.
+The first, stopped route cost the run an hour.
+A route at this size needs the machine to itself, or a lighter M2: its usage at global route (34.8%) is the highest of any layer, and most first-iteration markers are M2 end-of-line keep-outs.
+
+Finish
+------
+
+The stock final report stopped at once:
+
+.. code-block:: text
+
+   [ERROR ODB-1111] You cannot delete a system created obstruction (isSystemReserved).
+   Error: final_report.tcl, 16 ODB-1111
+
+It deletes every obstruction before writing the DEF, and the L outline's notch is held by system obstructions that odb will not delete.
+The final-report hook now lets it delete only the others, and the report and GDS were made again from the routed database.
+
+Sign-off
+--------
+
+``signoff run signoff/cre.toml -j 12 --record`` ran on pass 1's final database, netlist and GDS at 05:16, both modes at SS, TT and FF on extracted parasitics.
+Lock, size, design, bench, coverage, placement, macros, grid, antenna, equiv, parasitics, corners, lvs, power, gatesim, sdc, constrained and exceptions passed (several of them show as failed only because their pending rows no longer hold).
+These failed:
+
+.. code-block:: text
+
+   OPEN  slack        33 of 36 items passed
+     fail setup/func/SS: -0.016345 ns (at least 0), g_estimator[3].u_estimator.s2_forward[1]$_SDFF_PN0_/QN
+          to g_estimator[3].u_estimator.g_slot[1].slot_data[62]$_DFF_P_/D; 85 of 17000 endpoints miss, by 0.5504 ns in all
+     fail hold/func/FF: -0.004496 ns (at least 0), g_estimator[0].u_estimator.g_slot[1].slot_data[30]$_DFF_P_/QN
+          to g_estimator[0].u_estimator.u_ram.u_sram/wd_in[30]; 2 of 16980 endpoints miss, by 0.004848 ns in all
+     fail hold/shift/FF: the same two endpoints
+   OPEN  clocks       20 of 22 items passed
+     fail slew/func/TT: 204.96 ps (at most 60), g_estimator[3].u_estimator.s3_traffic_estimate[4]$_SDFF_PN0_/CLK; 95 of 7736 pins over
+   OPEN  electrical   10 of 13 items passed
+     fail slew/func/SS: 66 pins over; worst _101184_/A2 0.3729 ns (at most 0.32)
+     fail port_buffers: 1 ports meet logic with no buffer or pad between: scan_in[9]
+   OPEN  ir           0 of 2 items passed
+     fail drop/VDD: 5.5033 % (at most 3), 38.5 mV at g_victim_select[3].u_victim_select.u_ram.u_regfile (106.412, 175.584)
+     fail drop/VSS: 6.3853 % (at most 3), 44.7 mV at g_victim_select[3].u_victim_select.u_ram.u_regfile (106.412, 175.2)
+   OPEN  structure    5 of 6 items passed
+     fail constant_output: 2 constant outputs not listed under [[allow]] what = "constant_output": s_axi_bresp[0], s_axi_rresp[0]
+   OPEN  crossings    4 of 5 items passed
+     fail other/rst_core_n: rst_core_n, rst_axi_n, rst_tb_n: matches no crossing that an earlier entry has not taken
+
+Diagnosis, as far as it was taken:
+
+- Setup. All 85 misses lie in the estimators' S2 forward select, the path that led at placement too. Repair at global route ended at +5.1 ps on estimated wires, and the extracted wires took the worst path to -16.3 ps.
+- Hold. Two SRAM write-data pins, whose 50 ps hold at every corner leaves no room once the wires are extracted.
+- Clock slew. The worst pin hangs directly on ``clknet_5_15_0_clk_core_regs``, a tree net of 15 loads that spans 107 um by 12 um and also drives the clock buffers of estimate banks 0 and 1. Whether those two buffers, placed beside the macros' pins, stretched the net was not yet measured.
+- Signal slew. Repair at global route worked on estimated wires; the 66 pins were not yet looked at one by one.
+- ``scan_in[9]``. Its chain, on ``clk_tb``, starts at a flop that the port reaches without the port buffer that every other input has.
+- IR drop. Each bump is one point on one M9 strap, and the worst spot lies at the inner corner of the west leg, between the bump rows.
+- Structure. The block answers OKAY or SLVERR only, so the low bit of each response is constant. It is now listed under ``[[allow]]`` with that reason.
+- Crossings. The shift-mode entry for the resets matched nothing, since the shift mode only shifts the chains. It was removed.
+
+The own checks on pass 1's final results: ``check-cells``, ``xcheck``, ``scan-flush`` and ``check-utilization`` passed, and ``check-count`` failed (see the README).

@@ -79,15 +79,15 @@ modes = ["func"]
 reason = "outside pins, each into the two-stage reset synchronizer of its own clock"
 
 [[crossing]]
-scheme = "other"
-from = ["rst_core_n", "rst_axi_n", "rst_tb_n"]
-modes = ["shift"]
-reason = "while shifting, the reset synchronizer flops are scan flops that take the chain, not the reset pin"
-
-[[crossing]]
 scheme = "synchroniser"
 from = ["*count_gray*", "*alive_tb*"]
 reason = "Gray time count stepping by one count at most, and the timebase alive flag, each bit into its own two-stage synchronizer on clk_core"
+
+# CONSTANT OUTPUTS
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the block answers OKAY (00) or SLVERR (10) only, so the low bit of each AXI response is always 0"
 
 # SCAN
 [[inserted]]

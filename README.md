@@ -4,11 +4,11 @@ The CRE picks the victim way for every miss of the context cache of a 2x200G RDM
 It takes one lookup per core cycle from the tag pipeline, keeps per-set re-reference state, per-connection reuse and traffic estimates, a sampled re-reference predictor and a table of DMA and timer pins, and returns the victim of a miss 5 cycles after the miss is accepted.
 The block is implemented flat in ASAP7 at 850 MHz on a yield-approved subset of the cell library, with 11 SRAM macros, in an L-shaped outline that wraps a corner of the context data banks.
 
-![Placed CRE block](doc/images/cre_placed.png)
+![Routed CRE block](doc/images/cre_routed.png)
 
-*Placement of the trial run (flow run of 22:18 on the RTL of commit `69d2fad`): the notch at the north-east holds the data banks, the four estimate banks stand on the south edge, the set-state banks on the north edge of the west leg.*
+*Pass 1 after detailed routing (flow files of commit `afdcffb`, RTL of `20f2227`): the notch at the north-east holds the data banks, the four estimate banks stand on the south edge, the set-state banks on the north edge of the west leg. Supply nets are hidden.*
 
-**Status: not signed off.** The RTL is frozen. The flow has run from synthesis through the clock tree and global route (pass 1, flow files of commit `afdcffb`), with setup and hold met at both corners on global-route parasitics. Detailed routing, GDS and the sign-off run of every check on the routed design are not finished in this record; `signoff/pending` lists every open check with its reason, and `runs/first-pass.rst` records the pass.
+**Status: not signed off.** The RTL is frozen. Pass 1 ran the flow from synthesis to GDS (flow files of commit `afdcffb`, final-report fix of `a20a045`), and `signoff run` judged it in both modes at SS, TT and FF on extracted parasitics: SIGNOFF OPEN at best, with setup missed by 16.3 ps, hold by 4.5 ps, clock-pin slew, signal slew, one port without a buffer and IR drop among the misses. `signoff/pending` lists every open check with its figure and cause, and `runs/first-pass.rst` records the pass. An ECO stage on the routed database (`make eco`) is written and was running at this record.
 
 ## Targets and results
 
@@ -27,11 +27,17 @@ The block is implemented flat in ASAP7 at 850 MHz on a yield-approved subset of 
 | Global-route overflow | none | none, 24.3% of the derated resources used | pass 1, `5_1_grt.log` |
 | Size | about 50,000 placed instances | 62,118 cells after synthesis; 75,577 placed instances at global route (taps, tree, 7,309 hold buffers included), 1.51 times the estimate | `signoff --only size`; `make check-count` on pass 1's `5_1_grt.odb` |
 | Utilization of the L at placement | 53% | 52.0% (cells without taps, and macros, over the L) | `make check-utilization` on pass 1's `3_place.odb` |
-| Scan chains | ten, balanced in each domain | 8 x 925/926 on `clk_core`, 312 on `clk_axi`, 20 on `clk_tb`; all ten flush in a gate-level shift simulation | `make scan-flush` on the netlist of pass 1's `5_1_grt.odb` |
+| Scan chains | ten, balanced in each domain | 8 x 925/926 on `clk_core`, 312 on `clk_axi`, 20 on `clk_tb`; all ten flush in a gate-level shift simulation | `make scan-flush` on pass 1's `5_1_grt.odb` netlist and on its `6_final.v` |
 | Cells off the approved list | none | none in the synthesized netlist | `make check-cells-synth` on base-48 |
 | SLVT share | at most 28% | 0% of the placed instances (RVT and LVT only) | base-48b placed database |
 | Protocol and pipeline models | no error | 8 configurations pass, largest 4.4M states | `make -C formal model` |
-| Sign-off of the routed design (setup and hold in both modes at SS, TT and FF on extracted parasitics, IR drop, DRC, LVS, power) | see the locked limits | not run yet | |
+| Setup, sign-off | 0 or better in both modes at every corner | -16.3 ps at SS in the functional mode, 85 endpoints, TNS -0.55 ns; shift mode met | `signoff run` of pass 1 (05:16), commit `a20a045` |
+| Hold, sign-off | 0 or better in both modes at every corner | -4.5 ps at FF in both modes, 2 SRAM write-data pins | same run |
+| Clock-pin slew at TT | at most 60 ps | 205 ps on the worst of 95 pins over | same run |
+| Static IR drop | at most 3% | 5.5% on VDD, 6.4% on VSS (one source point a bump) | same run |
+| LVS, antenna, equivalence, gate-level bench, parasitics, power | pass | pass | same run |
+| Cells off the approved list, SLVT share, final netlist | none, at most 28% | none, 0% | `make check-cells` on pass 1's `6_final.v` |
+| Four-state reset check | no control output unknown | 10 of 10 known | `make xcheck` on pass 1's `6_final.v` |
 
 The synthesized size is well above the planned 41,000 cells, because the timer tree alone takes about 20,000 cells at 48 slots (26,108 at 64). The slot count is at the lowest value the requirements allow.
 

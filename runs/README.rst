@@ -74,13 +74,13 @@ Cells are standard-cell instances, macros aside.
      - 
      - :doc:`first-pass`
    * - pass-1 (``base``)
-     - ``afdcffb``
-     - global route (detailed route running)
-     - +5.1 (margins included)
-     - 0.0
-     - met with 10 ps margin
+     - ``afdcffb``, final report ``a20a045``
+     - GDS and the whole sign-off run
+     - -16.3 (sign-off, SS)
+     - -0.55
+     - -4.5 (sign-off, FF)
      - 0
-     - 26,767 after the first iteration
-     - 
+     - 0 after detailed route (26,767 after its first iteration); sign-off drc passed
+     - 8,965 cells (sign-off), 8,380 macros
      - 62,118 (synthesis), 75,577 placed instances at global route
      - :doc:`first-pass`

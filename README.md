@@ -85,8 +85,10 @@ The project needs the installed ASAP7 kit and OpenROAD flow scripts (`$FLOW_HOME
 
 ## Open items
 
-- Detailed routing, GDS, the full sign-off run in both modes and its record in `runs/signoff.csv`, and the views for hand-off are not finished.
+- Sign-off misses of pass 1, each a row of `signoff/pending`: setup -16.3 ps and hold -4.5 ps, clock-pin slew at TT, 66 signal slews and `scan_in[9]` without a port buffer, and IR drop of 5.5% and 6.4%. `make eco` repairs on extracted parasitics; its result has not been judged.
+- The whole pass has not yet run from an empty `build/` with `make signoff` in one go; pass 1 ran as `make synth`, `make place`, `make finish`, the final report and GDS again after the fix of `a20a045`, and `signoff run` by hand.
 - The placed count is 1.51 times the 50,000 estimate at global route; the timer tree and 7,309 hold buffers account for most of the excess. `make check-count` fails.
 - OpenROAD crashes in `set_load` when the SDC is read again after the tree (signal 11 in `delaysInvalidFromFanin`); the second reading skips drivers and loads (`runs/first-pass.rst`).
 - With `scan_en` at 0, five chains end on flops without reset, so their `scan_out` is unknown after reset. The interface specification defines `scan_out` only in the shift mode; the four-state check watches it without counting it.
+- The views for hand-off are not written.
 - A waiting fill clear can be delayed by newer clears of its bank, because the free write cycle takes the lowest table entry (review table, case M3).

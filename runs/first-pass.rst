@@ -180,4 +180,22 @@ Diagnosis, as far as it was taken:
 - Structure. The block answers OKAY or SLVERR only, so the low bit of each response is constant. It is now listed under ``[[allow]]`` with that reason.
 - Crossings. The shift-mode entry for the resets matched nothing, since the shift mode only shifts the chains. It was removed.
 
+With the pending list cut to the open checks and the two configuration fixes, a second whole run (05:43, ``--record``, configuration of commit ``ea90411``) ended:
+
+.. code-block:: text
+
+   SIGNOFF OPEN cre (not signed off): 25 passed; open: ir, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, record
+
+Its figures are in ``runs/signoff.csv``. The slack, clock, slew and drop figures equal those of the first run.
+
 The own checks on pass 1's final results: ``check-cells``, ``xcheck``, ``scan-flush`` and ``check-utilization`` passed, and ``check-count`` failed (see the README).
+
+ECO
+---
+
+``make eco`` started from pass 1's routed database with the extracted parasitics of its final report.
+On them the timer read -16.3 ps of setup and -4.5 ps of hold, the same as sign-off.
+Repair found 17 slew misses (15 buffers), 143 setup endpoints (8 cells resized, ending at +5.5 ps in the repair's own report) and 216 hold endpoints (218 hold buffers), and 2,227 nets lost their wires.
+The detailed route then began a whole first iteration (20% after 12 minutes, 22.8 GB) instead of routing only those nets.
+It was stopped so that the second sign-off run had the memory, and the ECO has no routed result yet.
+Next, the ECO route should be held to the changed nets, and the clock-pin slew, the port buffer of ``scan_in[9]`` and the bump model taken up before the next whole pass.

@@ -8,7 +8,7 @@ The block is implemented flat in ASAP7 at 850 MHz on a yield-approved subset of 
 
 *Pass 1 after detailed routing (flow files of commit `afdcffb`, RTL of `20f2227`): the notch at the north-east holds the data banks, the four estimate banks stand on the south edge, the set-state banks on the north edge of the west leg. Supply nets are hidden.*
 
-**Status: not signed off.** The RTL is frozen. Pass 1 ran the flow from synthesis to GDS (flow files of commit `afdcffb`, final-report fix of `a20a045`), and `signoff run` judged it in both modes at SS, TT and FF on extracted parasitics: SIGNOFF OPEN at best, with setup missed by 16.3 ps, hold by 4.5 ps, clock-pin slew, signal slew, one port without a buffer and IR drop among the misses. `signoff/pending` lists every open check with its figure and cause, and `runs/first-pass.rst` records the pass. An ECO stage on the routed database (`make eco`) is written and was running at this record.
+**Status: not signed off.** The RTL is frozen. Pass 1 ran the flow from synthesis to GDS (flow files of commit `afdcffb`, final-report fix of `a20a045`), and `signoff run signoff/cre.toml --record` judged it in both modes at SS, TT and FF on extracted parasitics (second whole run, 05:43, committed configuration of `ea90411`): **SIGNOFF OPEN**, 25 checks passed, open are slack (setup -16.3 ps, hold -4.5 ps), clocks (clock-pin slew), electrical (signal slew, one port without a buffer) and ir (5.5% and 6.4%); `runs/signoff.csv` holds its figures. `signoff/pending` lists every open check with its figure and cause, and `runs/first-pass.rst` records the pass. An ECO stage on the routed database (`make eco`) is written; its route was stopped before it finished (`runs/first-pass.rst`).
 
 ## Targets and results
 
@@ -31,7 +31,7 @@ The block is implemented flat in ASAP7 at 850 MHz on a yield-approved subset of 
 | Cells off the approved list | none | none in the synthesized netlist | `make check-cells-synth` on base-48 |
 | SLVT share | at most 28% | 0% of the placed instances (RVT and LVT only) | base-48b placed database |
 | Protocol and pipeline models | no error | 8 configurations pass, largest 4.4M states | `make -C formal model` |
-| Setup, sign-off | 0 or better in both modes at every corner | -16.3 ps at SS in the functional mode, 85 endpoints, TNS -0.55 ns; shift mode met | `signoff run` of pass 1 (05:16), commit `a20a045` |
+| Setup, sign-off | 0 or better in both modes at every corner | -16.3 ps at SS in the functional mode, 85 endpoints, TNS -0.55 ns; shift mode met | whole `signoff run` of pass 1 (05:43), commit `ea90411` |
 | Hold, sign-off | 0 or better in both modes at every corner | -4.5 ps at FF in both modes, 2 SRAM write-data pins | same run |
 | Clock-pin slew at TT | at most 60 ps | 205 ps on the worst of 95 pins over | same run |
 | Static IR drop | at most 3% | 5.5% on VDD, 6.4% on VSS (one source point a bump) | same run |
@@ -85,7 +85,7 @@ The project needs the installed ASAP7 kit and OpenROAD flow scripts (`$FLOW_HOME
 
 ## Open items
 
-- Sign-off misses of pass 1, each a row of `signoff/pending`: setup -16.3 ps and hold -4.5 ps, clock-pin slew at TT, 66 signal slews and `scan_in[9]` without a port buffer, and IR drop of 5.5% and 6.4%. `make eco` repairs on extracted parasitics; its result has not been judged.
+- Sign-off misses of pass 1, each a row of `signoff/pending`: setup -16.3 ps and hold -4.5 ps, clock-pin slew at TT, 66 signal slews and `scan_in[9]` without a port buffer, and IR drop of 5.5% and 6.4%. `make eco` repairs on extracted parasitics, but its route restarted a whole first iteration and was stopped; it has no routed result.
 - The whole pass has not yet run from an empty `build/` with `make signoff` in one go; pass 1 ran as `make synth`, `make place`, `make finish`, the final report and GDS again after the fix of `a20a045`, and `signoff run` by hand.
 - The placed count is 1.51 times the 50,000 estimate at global route; the timer tree and 7,309 hold buffers account for most of the excess. `make check-count` fails.
 - OpenROAD crashes in `set_load` when the SDC is read again after the tree (signal 11 in `delaysInvalidFromFanin`); the second reading skips drivers and loads (`runs/first-pass.rst`).

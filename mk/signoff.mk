@@ -1,5 +1,9 @@
 SIGNOFF_JOBS ?= 8
 
+# Threads of the detailed route. The stages before it run with FLOW_CORES; each count is fixed so
+# that a pass repeats exactly. The route needs the machine to itself (about 30 GB).
+FLOW_ROUTE_CORES ?= 14
+
 .PHONY: signoff signoff-run signoff-own signoff-own-faults
 
 # WHOLE PASS
@@ -8,6 +12,8 @@ SIGNOFF_JOBS ?= 8
 # Each step stops the pass when it fails.
 signoff:
 	$(MAKE) synth
+	$(MAKE) grt
+	$(MAKE) route FLOW_CORES=$(FLOW_ROUTE_CORES)
 	$(MAKE) finish
 	$(MAKE) signoff-run
 	$(MAKE) signoff-own-faults

@@ -83,4 +83,5 @@ Power
 
 The block has one supply pair, VDD and VSS, reached on the M8 and M9 mesh.
 The static drop limit of 3% of the supply applies to the block alone. The top must keep its own drop to the M9 mesh within its share of the NIC budget, because the two add.
-For the block's analysis the package bumps are modelled on a 50 um pitch for each rail.
+For the block's analysis the package bumps are modelled on a 50 um pitch for each rail, VDD on the odd multiples of 25 um from the block's origin in both directions and VSS on the even ones, each a 16 um pad centred between two M9 straps of its net and feeding both at five points (``scripts/bump_points.py``).
+A bump map that places the block differently against the bumps gives another drop; the top should run the block's drop again with its own map.

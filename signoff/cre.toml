@@ -49,10 +49,11 @@ input_ns = [0.0, 0.47]
 output_ns = [0.0, 0.47]
 
 # POWER
-# Package bumps on a 50 um pitch for each rail, on the M9 straps (written by scripts/bump_points.py)
+# Package bumps on a 50 um pitch for each rail, each a 16 um pad feeding the two M9 straps of its
+# net under it at five points each (written by scripts/bump_points.py)
 [power]
-sources.VDD = [["M9", 29.7, 25.0], ["M9", 72.9, 25.0], ["M9", 126.9, 25.0], ["M9", 170.1, 25.0], ["M9", 29.7, 75.0], ["M9", 72.9, 75.0], ["M9", 126.9, 75.0], ["M9", 170.1, 75.0], ["M9", 29.7, 125.0], ["M9", 72.9, 125.0], ["M9", 29.7, 175.0], ["M9", 72.9, 175.0]]
-sources.VSS = [["M9", 45.9, 50.0], ["M9", 99.9, 50.0], ["M9", 153.9, 50.0], ["M9", 197.1, 50.0], ["M9", 45.9, 100.0], ["M9", 99.9, 100.0], ["M9", 45.9, 150.0], ["M9", 99.9, 150.0]]
+sources.VDD = [["M9", 18.9, 18.0], ["M9", 18.9, 21.5], ["M9", 18.9, 25.0], ["M9", 18.9, 28.5], ["M9", 18.9, 32.0], ["M9", 29.7, 18.0], ["M9", 29.7, 21.5], ["M9", 29.7, 25.0], ["M9", 29.7, 28.5], ["M9", 29.7, 32.0], ["M9", 72.9, 18.0], ["M9", 72.9, 21.5], ["M9", 72.9, 25.0], ["M9", 72.9, 28.5], ["M9", 72.9, 32.0], ["M9", 83.7, 18.0], ["M9", 83.7, 21.5], ["M9", 83.7, 25.0], ["M9", 83.7, 28.5], ["M9", 83.7, 32.0], ["M9", 116.1, 18.0], ["M9", 116.1, 21.5], ["M9", 116.1, 25.0], ["M9", 116.1, 28.5], ["M9", 116.1, 32.0], ["M9", 126.9, 18.0], ["M9", 126.9, 21.5], ["M9", 126.9, 25.0], ["M9", 126.9, 28.5], ["M9", 126.9, 32.0], ["M9", 170.1, 18.0], ["M9", 170.1, 21.5], ["M9", 170.1, 25.0], ["M9", 170.1, 28.5], ["M9", 170.1, 32.0], ["M9", 180.9, 18.0], ["M9", 180.9, 21.5], ["M9", 180.9, 25.0], ["M9", 180.9, 28.5], ["M9", 180.9, 32.0], ["M9", 18.9, 68.0], ["M9", 18.9, 71.5], ["M9", 18.9, 75.0], ["M9", 18.9, 78.5], ["M9", 18.9, 82.0], ["M9", 29.7, 68.0], ["M9", 29.7, 71.5], ["M9", 29.7, 75.0], ["M9", 29.7, 78.5], ["M9", 29.7, 82.0], ["M9", 72.9, 68.0], ["M9", 72.9, 71.5], ["M9", 72.9, 75.0], ["M9", 72.9, 78.5], ["M9", 72.9, 82.0], ["M9", 83.7, 68.0], ["M9", 83.7, 71.5], ["M9", 83.7, 75.0], ["M9", 83.7, 78.5], ["M9", 83.7, 82.0], ["M9", 116.1, 68.0], ["M9", 116.1, 71.5], ["M9", 116.1, 75.0], ["M9", 116.1, 78.5], ["M9", 116.1, 82.0], ["M9", 126.9, 68.0], ["M9", 126.9, 71.5], ["M9", 126.9, 75.0], ["M9", 126.9, 78.5], ["M9", 126.9, 82.0], ["M9", 170.1, 68.0], ["M9", 170.1, 71.5], ["M9", 170.1, 75.0], ["M9", 170.1, 78.5], ["M9", 170.1, 82.0], ["M9", 180.9, 68.0], ["M9", 180.9, 71.5], ["M9", 180.9, 75.0], ["M9", 180.9, 78.5], ["M9", 180.9, 82.0], ["M9", 18.9, 118.0], ["M9", 18.9, 121.5], ["M9", 18.9, 125.0], ["M9", 18.9, 128.5], ["M9", 18.9, 132.0], ["M9", 29.7, 118.0], ["M9", 29.7, 121.5], ["M9", 29.7, 125.0], ["M9", 29.7, 128.5], ["M9", 29.7, 132.0], ["M9", 72.9, 118.0], ["M9", 72.9, 121.5], ["M9", 72.9, 125.0], ["M9", 72.9, 128.5], ["M9", 72.9, 132.0], ["M9", 83.7, 118.0], ["M9", 83.7, 121.5], ["M9", 83.7, 125.0], ["M9", 83.7, 128.5], ["M9", 83.7, 132.0], ["M9", 18.9, 168.0], ["M9", 18.9, 171.5], ["M9", 18.9, 175.0], ["M9", 18.9, 178.5], ["M9", 18.9, 182.0], ["M9", 29.7, 168.0], ["M9", 29.7, 171.5], ["M9", 29.7, 175.0], ["M9", 29.7, 178.5], ["M9", 29.7, 182.0], ["M9", 72.9, 168.0], ["M9", 72.9, 171.5], ["M9", 72.9, 175.0], ["M9", 72.9, 178.5], ["M9", 72.9, 182.0], ["M9", 83.7, 168.0], ["M9", 83.7, 171.5], ["M9", 83.7, 175.0], ["M9", 83.7, 178.5], ["M9", 83.7, 182.0]]
+sources.VSS = [["M9", 45.9, 43.0], ["M9", 45.9, 46.5], ["M9", 45.9, 50.0], ["M9", 45.9, 53.5], ["M9", 45.9, 57.0], ["M9", 56.7, 43.0], ["M9", 56.7, 46.5], ["M9", 56.7, 50.0], ["M9", 56.7, 53.5], ["M9", 56.7, 57.0], ["M9", 99.9, 43.0], ["M9", 99.9, 46.5], ["M9", 99.9, 50.0], ["M9", 99.9, 53.5], ["M9", 99.9, 57.0], ["M9", 110.7, 43.0], ["M9", 110.7, 46.5], ["M9", 110.7, 50.0], ["M9", 110.7, 53.5], ["M9", 110.7, 57.0], ["M9", 143.1, 43.0], ["M9", 143.1, 46.5], ["M9", 143.1, 50.0], ["M9", 143.1, 53.5], ["M9", 143.1, 57.0], ["M9", 153.9, 43.0], ["M9", 153.9, 46.5], ["M9", 153.9, 50.0], ["M9", 153.9, 53.5], ["M9", 153.9, 57.0], ["M9", 197.1, 43.0], ["M9", 197.1, 46.5], ["M9", 197.1, 50.0], ["M9", 197.1, 53.5], ["M9", 197.1, 57.0], ["M9", 207.9, 43.0], ["M9", 207.9, 46.5], ["M9", 207.9, 50.0], ["M9", 207.9, 53.5], ["M9", 207.9, 57.0], ["M9", 45.9, 93.0], ["M9", 45.9, 96.5], ["M9", 45.9, 100.0], ["M9", 45.9, 103.5], ["M9", 45.9, 107.0], ["M9", 56.7, 93.0], ["M9", 56.7, 96.5], ["M9", 56.7, 100.0], ["M9", 56.7, 103.5], ["M9", 56.7, 107.0], ["M9", 89.1, 93.0], ["M9", 89.1, 96.5], ["M9", 89.1, 100.0], ["M9", 89.1, 103.5], ["M9", 89.1, 107.0], ["M9", 99.9, 93.0], ["M9", 99.9, 96.5], ["M9", 99.9, 100.0], ["M9", 99.9, 103.5], ["M9", 99.9, 107.0], ["M9", 45.9, 143.0], ["M9", 45.9, 146.5], ["M9", 45.9, 150.0], ["M9", 45.9, 153.5], ["M9", 45.9, 157.0], ["M9", 56.7, 143.0], ["M9", 56.7, 146.5], ["M9", 56.7, 150.0], ["M9", 56.7, 153.5], ["M9", 56.7, 157.0], ["M9", 89.1, 143.0], ["M9", 89.1, 146.5], ["M9", 89.1, 150.0], ["M9", 89.1, 153.5], ["M9", 89.1, 157.0], ["M9", 99.9, 143.0], ["M9", 99.9, 146.5], ["M9", 99.9, 150.0], ["M9", 99.9, 153.5], ["M9", 99.9, 157.0]]
 
 # MACROS
 [[macro]]

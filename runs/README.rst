@@ -84,3 +84,14 @@ Cells are standard-cell instances, macros aside.
      - 8,965 cells (sign-off), 8,380 macros
      - 62,118 (synthesis), 75,577 placed instances at global route
      - :doc:`first-pass`
+   * - whole-pass (``base``, own checkout)
+     - ``3797bbe``
+     - ``make signoff`` from an empty ``build/``, GDS, sign-off and own checks
+     - -16.3 (sign-off, SS)
+     - -0.55
+     - -4.5 (sign-off, FF)
+     - 0
+     - 0 after detailed route (26,767 after its first iteration); sign-off drc passed
+     - 8,965 cells (sign-off), 8,380 macros
+     - 62,118 (synthesis), 75,577 placed instances
+     - :doc:`first-pass`

@@ -199,3 +199,26 @@ Repair found 17 slew misses (15 buffers), 143 setup endpoints (8 cells resized, 
 The detailed route then began a whole first iteration (20% after 12 minutes, 22.8 GB) instead of routing only those nets.
 It was stopped so that the second sign-off run had the memory, and the ECO has no routed result yet.
 Next, the ECO route should be held to the changed nets, and the clock-pin slew, the port buffer of ``scan_in[9]`` and the bump model taken up before the next whole pass.
+
+Whole pass in one command
+-------------------------
+
+``make signoff`` ran once from an empty ``build/`` in a fresh clone of commit ``3797bbe`` (flow files as pass 1, thread counts pinned: 8 up to global route, 14 for the detailed route), with no other route on the machine.
+It took 207 minutes, from 06:54 to 10:21: synthesis, placement, tree, global route, detailed route in 1 h 28 min (peak 29.9 GB), final report and GDS, the whole sign-off run with ``--record``, the bad inputs of the own checks, then the own checks.
+
+It repeated pass 1 exactly where that can be compared: the same synthesis database (``1_synth.odb`` sha1 ``3f187741``), the same detailed placement (``3_5_place_dp`` sha1 ``6d55a08c``), the same violation counts after each detailed-route iteration (26,767, 4,279, 3,426, 118, 22, 17, 0), and the same ``runs/signoff.csv`` figures (the recorded file came out unchanged).
+Sign-off said:
+
+.. code-block:: text
+
+   SIGNOFF OPEN cre (not signed off): 24 passed; open: ir, slack, clocks, electrical; not applicable: lock, frozen, antenna, rebuilt, levels, record
+
+``lock`` is not applicable in a clone that stands alone, since the locked limits to compare with are not on its path; in the development checkout it passes.
+The open items and their figures equal pass 1's.
+
+The own checks: ``check-cells``, ``scan-flush`` (10 of 10 chains, 238 s), ``xcheck`` (10 of 10) and ``check-utilization`` (52.0%) passed; each own check failed on its bad input first.
+``check-count`` failed as in pass 1 (75,577, 1.51 times 50,000).
+``check-clocks`` failed on a fault of its own: with the extracted parasitics present it refused to run, because 619 drivers had none.
+All 619 are the outputs of the tree builder's dummy loads (``clkload*``), which drive nothing.
+The check now counts drivers that load nothing apart and stops only for any other; on the whole pass's SPEF it then reads a ``clk_axi`` minus ``clk_core`` difference of -2.7 ps at SS and -4.4 ps at FF at the exchange registers (limit 30 ps, finding R8), and its bad input still fails at both corners.
+So the make command ended with an error (status 2) for ``check-count`` and ``check-clocks``; the rest of the pass completed.

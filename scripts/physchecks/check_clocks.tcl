@@ -141,11 +141,30 @@ physchecks::run clock_latency {
            || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial] } {
       error "could not read the annotation report: [string trim $annotation]"
     }
+    # A driver that loads nothing has no wire to extract: the tree builder's dummy loads end on
+    # an output with no sink. Those are counted apart; any other driver without parasitics stops
+    # the check.
+    set idle 0
+    foreach line [split $annotation \n] {
+      set name [string trim $line]
+      if { $name eq "" || [string match "Found *" $name] } {
+        continue
+      }
+      set pin [get_pins -quiet $name]
+      if { $pin eq "" } {
+        error "could not find the listed driver $name of the annotation report"
+      }
+      set net [get_nets -quiet -of_objects $pin]
+      if { $net eq "" || [llength [get_pins -quiet -of_objects $net -filter "direction==input"]] == 0 } {
+        incr idle
+      }
+    }
+    set unannotated [expr { $unannotated - $idle }]
     if { $unannotated + $partial > 0 } {
       set listed [string range [string trim [lindex [split $annotation \n] end-1]] 0 200]
       error "$unannotated drivers without parasitics and $partial partly annotated after reading $spef (last listed: $listed)"
     }
-    set parasitics "extracted, $spef"
+    set parasitics "extracted, $spef ($idle drivers that load nothing have none)"
   } else {
     # Clock wires are estimated on M5, as in the flow's clock stage.
     source [physchecks::need_file [dict get $options rc] "platform RC settings"]

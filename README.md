@@ -8,7 +8,7 @@ The block is implemented flat in ASAP7 at 850 MHz on a yield-approved subset of 
 
 *Pass 1 after detailed routing (flow files of commit `afdcffb`, RTL of `20f2227`): the notch at the north-east holds the data banks, the four estimate banks stand on the south edge, the set-state banks on the north edge of the west leg. Supply nets are hidden.*
 
-**Status: not signed off.** The RTL is frozen. Pass 1 ran the flow from synthesis to GDS (flow files of commit `afdcffb`, final-report fix of `a20a045`), and `signoff run signoff/cre.toml --record` judged it in both modes at SS, TT and FF on extracted parasitics (second whole run, 05:43, committed configuration of `ea90411`): **SIGNOFF OPEN**, 25 checks passed, open are slack (setup -16.3 ps, hold -4.5 ps), clocks (clock-pin slew), electrical (signal slew, one port without a buffer) and ir (5.5% and 6.4%); `runs/signoff.csv` holds its figures. `signoff/pending` lists every open check with its figure and cause, and `runs/first-pass.rst` records the pass. An ECO stage on the routed database (`make eco`) is written; its route was stopped before it finished (`runs/first-pass.rst`).
+**Status: not signed off.** The RTL is frozen. Pass 1 ran the flow from synthesis to GDS (flow files of commit `afdcffb`, final-report fix of `a20a045`), and `signoff run signoff/cre.toml --record` judged it in both modes at SS, TT and FF on extracted parasitics (second whole run, 05:43, committed configuration of `ea90411`): **SIGNOFF OPEN**, 25 checks passed, open are slack (setup -16.3 ps, hold -4.5 ps), clocks (clock-pin slew), electrical (signal slew, one port without a buffer) and ir; `runs/signoff.csv` holds its figures. `make signoff` then ran the whole pass once from an empty `build/` in a fresh clone of commit `3797bbe` (207 minutes) and repeated pass 1 exactly: the same placement, route and sign-off figures, SIGNOFF OPEN on the same four checks. `signoff/pending` lists every open check with its figure and cause, and `runs/first-pass.rst` records both runs. Since then the bump model has pads (the IR figures below), and the flow of commit `afa834b` (pass 2) is being routed; it has no sign-off figures yet.
 
 ## Targets and results
 
@@ -23,7 +23,7 @@ The block is implemented flat in ASAP7 at 850 MHz on a yield-approved subset of 
 | Coverage of lines and branches | 90% | 99.9% of lines, 99.3% of branches | `signoff run --only coverage` (`build/signoff/coverage`), commit `afdcffb`, RTL of `20f2227` |
 | Core clock, after the tree | 1,176 ps at SS and FF | setup +5.1 ps and hold met with the flow's 5 and 10 ps margins, placement parasitics | pass 1, `4_1_cts.log` |
 | Core clock, at global route | 1,176 ps at SS and FF | setup +5.1 ps and hold met with the same margins, global-route parasitics (not yet extracted) | pass 1, `5_1_grt.log` |
-| `clk_axi` to `clk_core` latency at the exchange registers (R8) | within 30 ps at SS and FF | +0.2 ps at SS, -3.8 ps at FF (placement parasitics, an estimate) | `make check-clocks` on pass 1's `4_1_cts.odb` |
+| `clk_axi` to `clk_core` latency at the exchange registers (R8) | within 30 ps at SS and FF | -2.7 ps at SS, -4.4 ps at FF on extracted parasitics (+0.2 and -3.8 ps on placement estimates after the tree) | `check_clocks.tcl` of this commit on the whole pass's `6_final.odb` and sign-off SPEF (`3797bbe`); `make check-clocks` on pass 1's `4_1_cts.odb` |
 | Global-route overflow | none | none, 24.3% of the derated resources used | pass 1, `5_1_grt.log` |
 | Size | about 50,000 placed instances | 62,118 cells after synthesis; 75,577 placed instances at global route (taps, tree, 7,309 hold buffers included), 1.51 times the estimate | `signoff --only size`; `make check-count` on pass 1's `5_1_grt.odb` |
 | Utilization of the L at placement | 53% | 52.0% (cells without taps, and macros, over the L) | `make check-utilization` on pass 1's `3_place.odb` |
@@ -34,7 +34,7 @@ The block is implemented flat in ASAP7 at 850 MHz on a yield-approved subset of 
 | Setup, sign-off | 0 or better in both modes at every corner | -16.3 ps at SS in the functional mode, 85 endpoints, TNS -0.55 ns; shift mode met | whole `signoff run` of pass 1 (05:43), commit `ea90411` |
 | Hold, sign-off | 0 or better in both modes at every corner | -4.5 ps at FF in both modes, 2 SRAM write-data pins | same run |
 | Clock-pin slew at TT | at most 60 ps | 205 ps on the worst of 95 pins over | same run |
-| Static IR drop | at most 3% | 5.5% on VDD, 6.4% on VSS (one source point a bump) | same run |
+| Static IR drop | at most 3% | 2.30% on VDD, 3.04% on VSS with each bump a 16 um pad on two M9 straps; 5.5% and 6.4% with one source point a bump | `signoff run --only ir` on pass 1, configuration of `9d7c0ea`; the whole run above |
 | LVS, antenna, equivalence, gate-level bench, parasitics, power | pass | pass | same run |
 | Cells off the approved list, SLVT share, final netlist | none, at most 28% | none, 0% | `make check-cells` on pass 1's `6_final.v` |
 | Four-state reset check | no control output unknown | 10 of 10 known | `make xcheck` on pass 1's `6_final.v` |
@@ -85,8 +85,8 @@ The project needs the installed ASAP7 kit and OpenROAD flow scripts (`$FLOW_HOME
 
 ## Open items
 
-- Sign-off misses of pass 1, each a row of `signoff/pending`: setup -16.3 ps and hold -4.5 ps, clock-pin slew at TT, 66 signal slews and `scan_in[9]` without a port buffer, and IR drop of 5.5% and 6.4%. `make eco` repairs on extracted parasitics, but its route restarted a whole first iteration and was stopped; it has no routed result.
-- The whole pass has not yet run from an empty `build/` with `make signoff` in one go; pass 1 ran as `make synth`, `make place`, `make finish`, the final report and GDS again after the fix of `a20a045`, and `signoff run` by hand.
+- Sign-off misses of pass 1 and of the whole pass, each a row of `signoff/pending`: setup -16.3 ps and hold -4.5 ps, clock-pin slew at TT (95 pins, 205 ps), 66 signal slews and `scan_in[9]` without a port buffer, and IR drop (3.04% on VSS with the pad model). The pass-2 flow (`afa834b`) addresses all but the drop; at global route it shows no clock pin over 60 ps at TT on placement estimates, setup +20.2 ps and hold met with its margins. `make eco` repairs on extracted parasitics, but its route restarted a whole first iteration and was stopped; it has no routed result.
+- `make signoff` ends with an error while `check-count` fails (by design of the check), so its last step reports failure even when sign-off itself says OPEN.
 - The placed count is 1.51 times the 50,000 estimate at global route; the timer tree and 7,309 hold buffers account for most of the excess. `make check-count` fails.
 - OpenROAD crashes in `set_load` when the SDC is read again after the tree (signal 11 in `delaysInvalidFromFanin`); the second reading skips drivers and loads (`runs/first-pass.rst`).
 - With `scan_en` at 0, five chains end on flops without reset, so their `scan_out` is unknown after reset. The interface specification defines `scan_out` only in the shift mode; the four-state check watches it without counting it.

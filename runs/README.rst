@@ -95,3 +95,14 @@ Cells are standard-cell instances, macros aside.
      - 8,965 cells (sign-off), 8,380 macros
      - 62,118 (synthesis), 75,577 placed instances
      - :doc:`first-pass`
+   * - pass-2 (``p4``)
+     - ``afa834b``
+     - GDS and the whole sign-off run
+     - -69.5 (sign-off, SS)
+     - -0.24
+     - -7.4 (sign-off, SS)
+     - 0
+     - 1 M4 spacing marker after detailed route (sign-off routing)
+     - 
+     - 75,328 placed instances at global route
+     - :doc:`second-pass`

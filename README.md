@@ -8,7 +8,7 @@ The block is implemented flat in ASAP7 at 850 MHz on a yield-approved subset of 
 
 *Pass 1 after detailed routing (flow files of commit `afdcffb`, RTL of `20f2227`): the notch at the north-east holds the data banks, the four estimate banks stand on the south edge, the set-state banks on the north edge of the west leg. Supply nets are hidden.*
 
-**Status: not signed off.** The RTL is frozen. Pass 1 ran the flow from synthesis to GDS (flow files of commit `afdcffb`, final-report fix of `a20a045`), and `signoff run signoff/cre.toml --record` judged it in both modes at SS, TT and FF on extracted parasitics (second whole run, 05:43, committed configuration of `ea90411`): **SIGNOFF OPEN**, 25 checks passed, open are slack (setup -16.3 ps, hold -4.5 ps), clocks (clock-pin slew), electrical (signal slew, one port without a buffer) and ir; `runs/signoff.csv` holds its figures. `make signoff` then ran the whole pass once from an empty `build/` in a fresh clone of commit `3797bbe` (207 minutes) and repeated pass 1 exactly: the same placement, route and sign-off figures, SIGNOFF OPEN on the same four checks. `signoff/pending` lists every open check with its figure and cause, and `runs/first-pass.rst` records both runs. Since then the bump model has pads (the IR figures below), and the flow of commit `afa834b` (pass 2) is being routed; it has no sign-off figures yet.
+**Status: not signed off.** The RTL is frozen. Pass 1 ran the flow from synthesis to GDS (flow files of commit `afdcffb`, final-report fix of `a20a045`), and `signoff run signoff/cre.toml --record` judged it in both modes at SS, TT and FF on extracted parasitics (second whole run, 05:43, committed configuration of `ea90411`): **SIGNOFF OPEN**, 25 checks passed, open are slack (setup -16.3 ps, hold -4.5 ps), clocks (clock-pin slew), electrical (signal slew, one port without a buffer) and ir; `runs/signoff.csv` holds its figures. `make signoff` then ran the whole pass once from an empty `build/` in a fresh clone of commit `3797bbe` (207 minutes) and repeated pass 1 exactly: the same placement, route and sign-off figures, SIGNOFF OPEN on the same four checks. `signoff/pending` lists every open check with its figure and cause, and `runs/first-pass.rst` records both runs. Since then the bump model has pads (the IR figures below). Pass 2 (flow of `afa834b`, `runs/second-pass.rst`) cleared the clock check and the port buffer, but sign-off of it (12:04, `--record`) says SIGNOFF FAIL: one M4 spacing marker at `victim_ready` in routing, and the stale clock row (now removed); open are setup -69.5 ps, hold -7.4 ps, 11 slews and VSS drop 3.04%.
 
 ## Targets and results
 

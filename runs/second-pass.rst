@@ -75,5 +75,7 @@ Sign-off
 - ir: VSS 3.04%, VDD within 3%.
 - drc, lvs, gatesim, equiv, rtl, power, parasitics and the rest passed.
 
-Own checks on pass 2's results: ``check-cells``, ``xcheck`` and ``check-utilization`` passed; ``check-count`` failed as before; ``scan-flush`` first failed because the variant's chain report had stayed in the placement variant's folder (copied, not yet run again); ``check-clocks`` on the new SPEF was not run.
+Own checks on pass 2's results: ``check-cells``, ``xcheck`` and ``check-utilization`` passed; ``check-count`` failed as before.
+``scan-flush`` first failed because the variant's chain report had stayed in the placement variant's folder; with it copied, all ten chains flushed (355 s).
+``check-clocks`` on pass 2's sign-off SPEF passed: ``clk_axi`` minus ``clk_core`` at the exchange registers +1.0 ps at SS and -1.8 ps at FF (limit 30 ps, R8).
 Pass 2 has not been run by ``make signoff`` from an empty ``build/``; its stages up to global route ran with 7 threads.

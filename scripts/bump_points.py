@@ -8,8 +8,8 @@ further on), so that the pad lies over both, and it feeds each of the two straps
 spaced 3.5 um along the strap. A bump with no such point within one strap pitch is dropped.
 """
 
-WIDTH, HEIGHT = 223.776, 194.4
-NOTCH_X, NOTCH_Y = WIDTH - 113.184, HEIGHT - 97.2
+WIDTH, HEIGHT = 219.456, 194.4
+NOTCH_X, NOTCH_Y = WIDTH - 109.728, HEIGHT - 97.2
 CORE_INSET = 2.16
 PITCH, FIRST = 10.8, {"VSS": 2.7, "VDD": 8.1}
 BUMP = 50.0

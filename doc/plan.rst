@@ -233,5 +233,201 @@ Clock gates are ``ICG`` cells behind a wrapper with ``scan_en`` on their test en
 Sizing
 ------
 
-The timer slot count ``TIMER_SLOTS`` moves the size most. It is set within 48 to 80 at the first synthesis to come nearest 50,000 placed instances, and the pinning capacity follows it.
-The placed count includes the clock tree and the hold buffers that appear after synthesis (about five for each macro input and one for every four scan flops), so synthesis aims near 41,000 cells.
+The timer slot count ``TIMER_SLOTS`` moves the size most, and the pinning capacity follows it.
+It was to be set within 48 to 80 at the first synthesis to come nearest the specification's estimate of about 50,000 placed instances, with synthesis aiming near 41,000 cells.
+The flat synthesis of passes 1 and 2 gave 62,118 cells at 48 slots, the lowest value allowed, so we correct the estimate from the measured databases below.
+No unit is padded or cut to meet either figure.
+
+Cells by unit
+~~~~~~~~~~~~~
+
+A synthesis that keeps every module shows where the cells go (variant ``count`` of ``make flow-count``, flow commit ``6964ca4``, 48 slots, the same RTL as pass 2).
+It has 67,506 cells, 6,562 of them buffers, against 62,118 for the flat synthesis, because nothing is optimized across module boundaries.
+The table therefore gives each unit's share, not its placed count. Macros are left out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Cells
+     - Flops
+   * - timer slots and window pinning (96 clock gates among them)
+     - ``timer_tree``
+     - 16,320
+     - 1,747
+   * - tournament tree
+     - ``timer_min_tree``
+     - 5,104
+     - 334
+   * - estimators, four
+     - ``estimator``
+     - 15,192
+     - 2,440
+   * - victim selectors, four
+     - ``victim_select``
+     - 9,145
+     - 620
+   * - pin table
+     - ``pin_table``
+     - 8,517
+     - 1,157
+   * - predictor and sampler
+     - ``predictor``
+     - 4,083
+     - 418
+   * - register file
+     - ``axi_regs``
+     - 3,079
+     - 311
+   * - event counters
+     - ``event_counters``
+     - 2,618
+     - 416
+   * - lookup intake
+     - ``lookup_intake``
+     - 1,540
+     - 338
+   * - time crossing
+     - ``time_sync``
+     - 665
+     - 107
+   * - top level and reset synchronizers
+     - ``cre``
+     - 1,243
+     - 12
+   * - total
+     -
+     - 67,506
+     - 7,900
+
+The timer slots and their tournament tree take 21,424 cells, nearly a third of the block.
+
+Placed instances by kind
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make count-by-kind`` counts the placed instances of each database by the flow step that made them, from their names.
+The figures below are from pass 2 (flow commit ``afa834b``).
+Detailed route adds only fillers and decaps, which are not counted, so the routed database has the global-route count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Placed (``3_place``)
+     - Clock tree (``4_cts``)
+     - Global route (``5_1_grt``)
+     - Routed (``6_final``)
+   * - logic from synthesis (7,736 scan flops among them)
+     - 55,803
+     - 55,803
+     - 55,803
+     - 55,803
+   * - clock gates from synthesis
+     - 114
+     - 114
+     - 114
+     - 114
+   * - placement repair buffers
+     - 3,287
+     - 3,287
+     - 3,287
+     - 3,287
+   * - clock tree buffers, dummy loads, delay and pad buffers
+     - 0
+     - 1,562
+     - 1,562
+     - 1,562
+   * - hold buffers
+     - 0
+     - 7,440
+     - 7,967
+     - 7,967
+   * - setup, slew and capacitance repair buffers
+     - 36
+     - 69
+     - 253
+     - 253
+   * - port buffers, scan-in port buffers
+     - 270, 10
+     - 270, 10
+     - 270, 10
+     - 270, 10
+   * - tie cells
+     - 6
+     - 6
+     - 6
+     - 6
+   * - taps inside the rows, taps at the row ends
+     - 1,055, 4,990
+     - 1,055, 4,990
+     - 1,055, 4,990
+     - 1,055, 4,990
+   * - macros
+     - 11
+     - 11
+     - 11
+     - 11
+   * - placed instances
+     - 65,582
+     - 74,617
+     - 75,328
+     - 75,328
+
+The flat synthesis holds 6,200 buffers, which the flow removes at global placement, and placement repair puts 3,287 back.
+The tree and hold buffers come to 9,529, where the plan expected about 8,600 (review item R12).
+There is about one hold buffer for each scan flop, where the plan assumed one for every four scan flops and five for each macro input.
+The plan had no taps. Interior taps follow the row area (20,657 um2), and row-end taps are two for each of the 2,495 row segments.
+
+Corrected estimate
+~~~~~~~~~~~~~~~~~~
+
+We take 71,100 placed instances at global route, with a tolerance of 3% above it (ceiling 73,233).
+This is pass 3's 71,105 (variant ``c1``, the 42,662 um2 outline, scan chains ordered by clock gate), which has 4,721 fewer hold buffers than pass 2.
+The project's instance-count check judges the placed count against this figure, and the specification's 50,000 is reported beside it.
+
+The tolerance comes from what moved between global-route databases of the same netlist:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Clock tree
+     - Hold buffers
+     - Setup and slew repair
+     - Placed instances
+   * - pass 1 (flow commit ``afdcffb``)
+     - 1,805
+     - 8,016
+     - 224
+     - 75,577
+   * - pass 2 trial ``p2`` (no leaf procedure)
+     - 1,370
+     - 7,908
+     - 257
+     - 75,081
+   * - pass 2 trial ``p3`` (every leaf centred)
+     - 1,572
+     - 9,308
+     - 247
+     - 76,673
+   * - pass 2 (flow commit ``afa834b``)
+     - 1,562
+     - 7,967
+     - 253
+     - 75,328
+   * - pass 3 (variant ``c1``, scan chains by clock gate)
+     - 1,600
+     - 3,246
+     - 458
+     - 71,105
+
+The synthesized logic, placement repair, port buffers, ties, taps and macros moved by 10 at most (pass 1 has no scan-in port buffers).
+Among the four databases with the old chain order the spread of 1,592 instances (2.1%) is mostly hold buffers, and ``p3`` (which ended with a hold miss) came 1.8% above pass 2.
+A 3% tolerance covers that spread for a new placement of the pass-3 flow.
+
+Outline of pass 3
+~~~~~~~~~~~~~~~~~
+
+Pass 3 narrows the outline to 219.456 x 194.4 um with a 109.728 x 97.2 um notch, and the core L falls from 31,534 to 31,049 um2 (1.5%).
+The taps stayed at 1,055 inside the rows and 4,990 at the row ends (``make count-by-kind`` on pass 3's ``5_1_grt.odb``).

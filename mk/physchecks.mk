@@ -32,7 +32,8 @@ $(PHYS_LIBERTY)/SS.txt: flow/config.mk
 	sed -n 's/^SLOW_LIB_FILES: //p' $$print/print.txt | tr ' ' '\n' | grep . > $$print/SS.txt && \
 	mv $$print/FF.txt $$print/TT.txt $$print/SS.txt $(PHYS_LIBERTY)/ && rm -r $$print
 
-.PHONY: check-utilization check-clocks check-count check-utilization-faults check-clocks-faults check-count-faults
+.PHONY: check-utilization check-clocks check-count check-utilization-faults check-clocks-faults check-count-faults \
+  count-by-kind count-by-kind-faults
 
 # CHECKS
 # The specification's 53% is the starting utilization, so it is judged on the placed database;
@@ -54,6 +55,16 @@ check-clocks: $(PHYS_LIBERTY)/SS.txt
 
 check-count:
 	$(PHYS_SCRIPTS)/check_count.tcl -db $(PHYS_DB)
+
+# Placed instances by kind at each stage, for the plan's size figures
+PHYS_COUNT_STAGES ?= 3_place 4_cts 5_1_grt 6_final
+
+count-by-kind:
+	status=0; \
+	for stage in $(PHYS_COUNT_STAGES); do \
+	  $(PHYS_SCRIPTS)/count_by_kind.tcl -db $(PHYS_RESULTS)/$$stage.odb || status=1; \
+	done; \
+	exit $$status
 
 # BAD INPUTS
 # Each bad input must fail, and for its own reason. The copies are made from the database under
@@ -96,7 +107,9 @@ check-count-faults:
 	$(PHYS_SCRIPTS)/check_count.tcl -db $(PHYS_DB) -tolerance 1000 > $(PHYS_FAULTS)/count_good.log 2>&1; \
 	  status=$$?; cat $(PHYS_FAULTS)/count_good.log; test $$status -eq 0
 	count=$$(sed -n 's/^PASS instance_count: \([0-9]*\) placed instances.*/\1/p' $(PHYS_FAULTS)/count_good.log); \
-	  test -n "$$count" && tolerance=$$(echo "scale=3; ($$count + 2500) * 100 / 50000 - 100" | bc) && \
+	  estimate=$$(sed -n 's/^PASS instance_count: .* the estimate of \([0-9]*\) .*/\1/p' $(PHYS_FAULTS)/count_good.log); \
+	  test -n "$$count" && test -n "$$estimate" && \
+	  tolerance=$$(echo "scale=3; ($$count + 2500) * 100 / $$estimate - 100" | bc) && \
 	  $(PHYS_SCRIPTS)/check_count.tcl -db $(PHYS_DB) -tolerance $$tolerance > $(PHYS_FAULTS)/count_bracket.log 2>&1 && \
 	  tail -1 $(PHYS_FAULTS)/count_bracket.log && \
 	  { $(PHYS_SCRIPTS)/check_count.tcl -db $(PHYS_FAULTS)/extra_instances.odb -tolerance $$tolerance \
@@ -104,3 +117,19 @@ check-count-faults:
 	  status=$$?; cat $(PHYS_FAULTS)/extra_instances.log; \
 	  test $$status -eq 1 && grep -q "^FAIL instance_count: $$((count + 5000)) placed instances" $(PHYS_FAULTS)/extra_instances.log; }
 	@echo "check-count-faults: the extra instances failed as expected"
+
+# A database that is not there, and one with instances that no flow step names
+count-by-kind-faults:
+	mkdir -p $(PHYS_FAULTS)
+	test ! -e $(PHYS_FAULTS)/missing.odb
+	$(PHYS_SCRIPTS)/count_by_kind.tcl -db $(PHYS_FAULTS)/missing.odb > $(PHYS_FAULTS)/count_missing.log 2>&1; \
+	  status=$$?; cat $(PHYS_FAULTS)/count_missing.log; \
+	  test $$status -eq 1 && grep -q "^FAIL count_by_kind: could not run (no database at" $(PHYS_FAULTS)/count_missing.log
+	$(PHYS_SCRIPTS)/faults/extra_instances.tcl -db $(PHYS_DB) -out $(PHYS_FAULTS)/unnamed_instances.odb -count 10
+	$(PHYS_SCRIPTS)/count_by_kind.tcl -db $(PHYS_FAULTS)/unnamed_instances.odb > $(PHYS_FAULTS)/count_unnamed.log 2>&1; \
+	  status=$$?; cat $(PHYS_FAULTS)/count_unnamed.log; \
+	  test $$status -eq 1 && grep -q "^FAIL count_by_kind: could not run (10 instances of no known kind, first: extra_buffer_0" \
+	    $(PHYS_FAULTS)/count_unnamed.log
+	$(PHYS_SCRIPTS)/count_by_kind.tcl -db $(PHYS_DB) > $(PHYS_FAULTS)/count_kinds_good.log 2>&1; \
+	  status=$$?; tail -1 $(PHYS_FAULTS)/count_kinds_good.log; test $$status -eq 0
+	@echo "count-by-kind-faults: the missing and the unnamed instances failed as expected"

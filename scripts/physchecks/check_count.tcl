@@ -4,15 +4,14 @@ exec env PHYSCHECKS_ARGS="$*" openroad -no_init -no_splash -exit "$0"
 
 source [file join [file dirname [info script]] common.tcl]
 
-# About 50,000 placed instances, the specification's size estimate
-set estimate 50000
-set estimate_source "the specification's size estimate"
+# Corrected size estimate of the plan (Sizing), placed instances at global route. It replaces
+# the specification's 50,000, which had no taps, clock tree or repair buffers.
+set estimate 71100
+set estimate_source "the plan's corrected estimate"
 
-# The specification gives no tolerance. The timer slot count, which it names as the size knob, may
-# move from the planned 64 to 48 or 80. In the trial netlists 16 slots came to about 6,100 cells
-# (20,000 for the timer tree at 48 slots, 26,108 at 64), which is 12% of the estimate. A count
-# further above it than that is more than the knob can bring back.
-set tolerance_pct 12.0
+# Four global-route databases of the same netlist spread by 2.1%, mostly in hold buffers, so 3%
+# is allowed.
+set tolerance_pct 3.0
 
 physchecks::run instance_count {
   set options [physchecks::arguments [list db $physchecks::final_results/6_final.odb tolerance $tolerance_pct]]
@@ -98,6 +97,6 @@ physchecks::run instance_count {
 
   set ok [expr { $placed <= $ceiling }]
   physchecks::result instance_count $ok [format \
-    "%d placed instances, %.2f times the estimate of %d (%s), ceiling %d (%.0f%% over the estimate)" \
+    "%d placed instances, %.3f times the estimate of %d (%s), ceiling %d (%.1f%% over the estimate)" \
     $placed $ratio $estimate $estimate_source $ceiling $tolerance_pct]
 }

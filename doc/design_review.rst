@@ -119,3 +119,70 @@ The status of each test is in the run records and the README.
      - minor
      - None yet. The way stays masked while it waits, so no victim is wrong, but its reuse is delayed. Oldest-first selection is open.
      - pipeline model variant (shows the starvation)
+
+Closure changes
+---------------
+
+The changes for the next pass were read against the requirements and the plan: the narrower outline, the notch edge strips, the macro clock plan, the scan order by clock gate and the macro grid pitch.
+None of them had been run when this section was written.
+Figures come from pass 2's global-route database (``5_1_grt.odb``), its routed DEF, the ASAP7 technology LEF and ``scripts/bump_points.py``, which gives the same 200 feed points for the old and the new outline.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The L loses 1.5%, but all of the cut falls on the south-east arm. Each estimate channel narrows from 18.144 to 16.416 um (9.5%). In pass 2 the two channels held 829 and 719 um2 of cells, 54.4% and 47.2% of their area, with 1,701 and 2,314 hold buffers. The same cells give 60.1% and 52.2% in the new channels. The outline is 37.8 um2 under the locked 42,700 um2 and the notch is now exactly half the width, so the arm cannot widen again.
+     - minor
+     - No change to the outline. Any relief for the arm must come from inside it, chiefly from the write-data hold buffers that C5 is meant to remove.
+     - cell density of each estimate channel on the first placement and after hold repair, against 70%
+   * - C2
+     - The east edge moves from 223.776 to 219.456 um and the notch's vertical edge from 110.592 to 109.728 um, so the notch that holds the context data banks is 3.456 um narrower and every pin on the notch's horizontal edge moves. A top floorplan built from pass 2's abstract will overlap the block. The new ``[[rebuilt]]`` items name ``views/cre.lef`` and ``views/cre_*.lib``, which are not in the checkout.
+     - serious
+     - State the new outline and notch in the integration notes, and commit the LEF and Liberty views from the first routed run of the new outline.
+     - sign-off ``rebuilt`` check, integration notes
+   * - C3
+     - The notch edge strips leave one M3 track open between the strip and the vertical notch edge. M3 has only the 18 nm minimum spacing and no width rule, so the M3 track 45 nm inside the edge is legal, 18 nm from the strip and 36 nm from the notch. A VIA34 there puts its M4 landing 25 nm from the notch, where M4 needs 72 nm. This is the rule of pass 2's marker. There, ``victim_ready`` ran on the M5 track 84 nm inside the edge, and the 46 nm M4 landing of its VIA45 ended 61 nm from the notch. The M5 strip now closes that track.
+     - serious
+     - On M3 along the vertical edge, extend the blockage from the notch edge to 96 nm. M3 spacing does not depend on width, so a wide blockage costs nothing there. Keep the narrow strips on M4 to M7.
+     - sign-off routing and DRC on the next pass, and a search of the routed DEF for vias within 96 nm of a notch edge
+   * - C4
+     - The strips stop at the notch's inner corner. The horizontal-edge strips start at the corner's x and the vertical-edge strips at its y. A VIA45 on the M5 track 84 nm west of the corner and one M4 track below it can leave its M4 landing 71 nm from the notch corner, measured diagonally, next to ``clk_core``, ``rst_core_n`` and the inner lookup pins.
+     - minor
+     - Extend each strip 96 nm past the inner corner.
+     - sign-off routing and DRC markers within 1 um of the inner corner
+   * - C5
+     - The macro clock plan matches latencies at SS only, on placement parasitics. Hold is repaired and signed off at SS and FF (R11), and the write-data hold that the plan targets is checked against a typical-only SRAM model. BUFx12 delay buffers and a move up the branch need not keep the same offset at FF or after extraction. An earlier SRAM clock also removes useful skew from the write path, where pass 2's worst setup path (-69.5 ps, estimator 3 queue head to SRAM write data) ends.
+     - serious
+     - Keep the plan but report, for each macro, its clock latency minus the mean latency of its registers at SS and FF on extracted parasitics, as the R8 check does for ``clk_axi``. Mark these figures as estimates because they rest on the typical SRAM model.
+     - per-macro latency report at SS and FF, hold buffers on SRAM data pins, setup and hold at SRAM pins in sign-off
+   * - C6
+     - ``cre::macro_registers`` does not filter the registers by clock, and the plan runs before the ``clk_axi`` root is padded (96.6 ps early at SS in pass 2). If any ``clk_axi`` register reaches a macro pin through the register file's indirect access, the mean moves early. Hanging a macro buffer on a higher tree net also loads that net and shifts the registers below it, but the target mean is not computed again.
+     - minor
+     - Take only ``clk_core`` registers, or run the plan after the padding, and compute the mean again after a move.
+     - the plan's log line (register count and min to max latency per macro), ``check-clocks`` and clock-pin slew after the tree
+   * - C7
+     - The plan names its delay buffers ``cre_macro_clkdelay_N``. No kind in ``count_by_kind.tcl`` matches that name, and the script fails on instances of unknown kind, so ``make count-by-kind`` fails on the first database where the plan adds a delay buffer.
+     - minor
+     - Add the prefix to the clock-tree kind.
+     - ``make count-by-kind`` on the new ``4_cts.odb``
+   * - C8
+     - Each clock gate's flops start their own serpentine at the west end of their lowest stripe, wherever the previous gate's flops ended, so the links between gates span both groups. Most of the rise in scan wire from about 15 to 30 mm comes from these links. Long scan-input nets add slew where pass 2's worst remaining slew already was (0.333 ns on an estimator scan input).
+     - minor
+     - Begin each gate's flops at the end nearest the previous flop, reversing the serpentine where that is shorter. Chain lengths are unchanged, because the split by location comes first.
+     - scan wire length, hold buffers on scan inputs against pass 2, sign-off slew, ``make scan-flush`` on the routed netlist
+   * - C9
+     - The 2.16 um pitch is set on the default macro grid, so it applies to all eleven macros, not only to the register files. Each 16.72 um RAM gets about eight strap pairs instead of three, and the straps cover 11.1% of M5 over every macro, up from 4.4%. The drop it targets is 0.54% above the cells around it, at a register file 25 um from the nearest VSS bump row. The bumps do not move with the new outline.
+     - minor
+     - Put the register files on a grid of their own (``define_pdn_grid -macro -cells``) with the fine pitch and keep 5.4 um on the RAMs, unless global route shows no loss over the RAMs.
+     - sign-off ``ir`` per rail on the next pass, global-route usage over the macros and pin access at the macro channels
+
+Pass 3 ran before these findings were acted on, with the flow of commit ``e0caf45``.
+C7 is fixed in ``count_by_kind.tcl``.
+The fixes for C3, C4, C6 and C8 were tried together in the global-route trial ``c2`` of the same outline, which stopped with three overflows in the channel below the inner corner (``GRT-0116``), so they are not in the flow yet.
+C1, C2, C5 and C9 are judged on pass 3 in its run record.

@@ -65,25 +65,36 @@ route: $(FLOW_CELLS)
 # Final database, netlist, parasitics and GDS, then the routed picture
 finish: $(FLOW_CELLS)
 	@echo "ORFS finish: $(FLOW_RESULTS)"
+	rm -f $(FLOW_RESULTS)/6_final_route.*
 	@$(ORFS) FLOW_VARIANT=$(FLOW_VARIANT) finish
 	$(call flow_picture,$(FLOW_RESULTS)/6_final.odb,$(FLOW_WORK)/reports/final.png)
 
 # ECO
-# Repair on extracted parasitics of the routed database, then an incremental route, as a flow
-# variant of its own that the final report and GDS steps finish.
+# Setup repair on extracted parasitics of the routed database by threshold-voltage swaps, which
+# leave the wires as they are, as a flow variant of its own that the final report and GDS steps
+# finish.
 ECO_VARIANT = eco
 ECO_RESULTS = $(FLOW_WORK)/results/asap7/cre/$(ECO_VARIANT)
+
+# The ECO's result becomes the variant's final database, netlist, parasitics and GDS, which
+# sign-off and the own checks read; the routed ones before it are kept as 6_final_route.*.
+ECO_FINAL = odb gds v sdc spef
 
 eco:
 	rm -rf $(foreach area,results logs reports objects,$(FLOW_WORK)/$(area)/asap7/cre/$(ECO_VARIANT))
 	mkdir -p $(ECO_RESULTS)
 	cp $(FLOW_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_0_routed.odb
 	cp $(FLOW_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_0_routed.sdc
-	cp $(FLOW_RESULTS)/6_final.spef $(FLOW_RESULTS)/5_route.sdc $(ECO_RESULTS)/
+	cp $(if $(wildcard $(FLOW_RESULTS)/6_final_route.spef),$(FLOW_RESULTS)/6_final_route.spef,$(FLOW_RESULTS)/6_final.spef) \
+	  $(ECO_RESULTS)/6_final.spef
+	cp $(FLOW_RESULTS)/5_route.sdc $(ECO_RESULTS)/
 	@$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
 	test -s $(ECO_RESULTS)/6_1_fill.odb
 	@$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-6_final.sdc do-gds
 	$(call flow_picture,$(ECO_RESULTS)/6_final.odb,$(FLOW_WORK)/reports/eco.png)
+	$(foreach file,$(ECO_FINAL),test -e $(FLOW_RESULTS)/6_final_route.$(file) || \
+	  cp -p $(FLOW_RESULTS)/6_final.$(file) $(FLOW_RESULTS)/6_final_route.$(file);)
+	$(foreach file,$(ECO_FINAL),cp -p $(ECO_RESULTS)/6_final.$(file) $(FLOW_RESULTS)/6_final.$(file);)
 
 flow-picture:
 	$(call flow_picture,$(FLOW_PLACED),$(FLOW_WORK)/reports/place.png)

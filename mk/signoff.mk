@@ -7,14 +7,17 @@ FLOW_ROUTE_CORES ?= 14
 .PHONY: signoff signoff-run signoff-own signoff-own-faults
 
 # WHOLE PASS
-# From an empty build folder: synthesis through GDS, the sign-off run in both modes with its
-# figures recorded, then the bad inputs of the project's own checks and the checks themselves.
+# From an empty build folder: synthesis through GDS, the ECO on extracted parasitics, the hand-off
+# views, the sign-off run in both modes with its figures recorded, then the bad inputs of the
+# project's own checks and the checks themselves.
 # Each step stops the pass when it fails.
 signoff:
 	$(MAKE) synth
 	$(MAKE) grt
 	$(MAKE) route FLOW_CORES=$(FLOW_ROUTE_CORES)
 	$(MAKE) finish
+	$(MAKE) eco FLOW_CORES=$(FLOW_ROUTE_CORES)
+	$(MAKE) views
 	$(MAKE) signoff-run
 	$(MAKE) signoff-own-faults
 	$(MAKE) signoff-own

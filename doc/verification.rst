@@ -85,7 +85,7 @@ Testbench runs
    * - ``+test=bittrue``
      - the estimator case against the model, EST_DROP at 0
    * - ``+test=drops``
-     - lookups of one estimate bank in every cycle, checking the exact EST_DROP count
+     - lookups of one estimate bank in every cycle, checking the exact EST_DROP count, and three predictor training updates that wait in the queue of bank 0 behind a read in every cycle and must all be written (trained rows read back, PRED_DROP at 0)
    * - ``+test=victims``
      - the victim cases against the model (victims and set state)
    * - ``+test=races``

@@ -3153,6 +3153,84 @@ package cre_tb_bench_pkg;
       set_predictor_exact(1'b0);
     endtask
 
+    // Predictor bank 0 read in every cycle by misses with bank 0 signatures, while three sampled
+    // lookups send one training update each to bank 0. The updates wait in the queue behind the
+    // reads, the queue never fills, and every update must land once the reads stop.
+    task predictor_queue_waiting();
+      int sampled [3] = '{384, 400, 416};
+      int sampled_at [3] = '{6, 10, 14};
+      logic [13:0] history [3] = '{{5'd3, 8'h21, 1'b0}, {5'd17, 8'h21, 1'b0}, {5'd9, 8'h47, 1'b0}};
+      int others [6];
+      int updates;
+      longint start;
+      logic [127:0] word;
+      logic [1:0] resp;
+      set_phase("predictor bank 0 updates waiting behind back-to-back reads");
+      set_predictor_exact(1'b1);
+      for (int i = 0; i < 3; i++) begin
+        if (set_used[sampled[i]])
+          fail($sformatf("sampled set %0d was taken before the waiting-update case", sampled[i]));
+        mark_set_used(sampled[i]);
+      end
+      foreach (others[i])
+        others[i] = fresh_set();
+
+      // trained rows at 2, and the history of ways 0 and 1 of each sampled set
+      hold_engine();
+      foreach (history[i]) begin
+        indirect_write(MEM_PREDICTOR0, int'(history[i][8:1]), {64'd0, {32{2'b10}}}, resp);
+        if (resp != RESP_OKAY)
+          fail($sformatf("indirect write of predictor row %0d answered %0d", history[i][8:1], resp));
+      end
+      for (int i = 0; i < 3; i++) begin
+        word = '0;
+        word[16 * (i % 2) +: 16] = {1'b1, 1'b0, history[i]};
+        indirect_write(MEM_SAMPLER, 2 * (sampled[i] / 16), word, resp);
+        if (resp != RESP_OKAY)
+          fail($sformatf("indirect write of sampler row %0d answered %0d", 2 * (sampled[i] / 16), resp));
+      end
+      release_engine();
+      write_reg(REG_PRED_DROP, 0);
+      write_reg(REG_SAMPLE_DROP, 0);
+
+      // Length 2 gives T = 4, so every new entry has a bank 0 signature in row 0xF0, away
+      // from the trained rows, and no insert value depends on when an update lands.
+      // A miss of a fresh sampled set takes way 0, the hit names way 1.
+      for (int i = 0; i < 40; i++) begin
+        logic [23:0] conn;
+        int set;
+        bit is_hit;
+        conn = conn_for_index({2'd2, 8'(200 + i / 4), 2'(i % 4)}, 8'hA5, 4'(i));
+        set = others[i % 6];
+        is_hit = 1'b0;
+        for (int k = 0; k < 3; k++)
+          if (i == sampled_at[k]) begin
+            set = sampled[k];
+            is_hit = k == 1;
+          end
+        stream.push_back(lookup_word(set, is_hit, 1, conn, i % 16, 2));
+      end
+      updates = training_updates;
+      start = edge_now;
+      while (stream.size() != 0)
+        cycle();
+      wait_victims();
+      if (last_lookup_edge - start > 40)
+        fail($sformatf("the bank 0 stream took %0d cycles for 40 lookups", last_lookup_edge - start));
+      if (training_updates - updates != 3)
+        fail($sformatf("the bank 0 stream gave %0d training updates, expected 3", training_updates - updates));
+      cycles(40);
+
+      expect_reg(REG_PRED_DROP, 32'd0, '1, "PRED_DROP with three updates waiting in bank 0");
+      expect_reg(REG_SAMPLE_DROP, 32'd0, '1, "SAMPLE_DROP with sampled lookups four cycles apart");
+      hold_engine();
+      check_rows(MEM_PREDICTOR0, '{8'h21, 8'h47, 8'hF0});
+      foreach (sampled[i])
+        check_rows(MEM_SAMPLER, '{2 * (sampled[i] / 16)});
+      release_engine();
+      set_predictor_exact(1'b0);
+    endtask
+
     // Predictor bank 1 read in every cycle by misses whose signature has bit 0 set, while six
     // sampled misses each send one training update to bank 1. The queue takes four and the
     // other two are dropped. A full queue with no update arriving counts nothing.
@@ -3262,6 +3340,7 @@ package cre_tb_bench_pkg;
       expect_reg(REG_SAMPLE_DROP, 32'd0, '1, "SAMPLE_DROP");
       read_all_registers();
       predictor_training();
+      predictor_queue_waiting();
       predictor_queue_drops();
 
       hold_engine();

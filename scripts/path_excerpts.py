@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Copies the worst setup (SS) and hold (FF) path of each mode out of a sign-off run's reports."""
+"""Copies the worst setup and hold path of each mode at SS and FF out of a sign-off run's reports."""
 import argparse
 import pathlib
 import re
@@ -14,7 +14,7 @@ args = parser.parse_args()
 out = pathlib.Path(args.out)
 out.mkdir(parents=True, exist_ok=True)
 for mode in ("func", "shift"):
-    for kind, corner in (("setup", "SS"), ("hold", "FF")):
+    for kind, corner in (("setup", "SS"), ("setup", "FF"), ("hold", "SS"), ("hold", "FF")):
         report = pathlib.Path(args.signoff) / "timing" / mode / corner / f"{kind}.rpt"
         if not report.is_file():
             sys.exit(f"path_excerpts: no report {report}")

@@ -111,3 +111,13 @@ build = "cp tests/faults/cells_slvt.v build/flow/results/asap7/cre/base/6_final.
 command = "make check-cells"
 says = "SLVT share 50.00% is over 28%"
 needs = ["build/flow/results/asap7/cre/base/6_final.v"]
+
+# HAND-OFF VIEWS
+# make views builds them from the routed database; views/ keeps the copies handed to the top.
+[[rebuilt]]
+committed = "views/cre.lef"
+built = "build/views/cre.lef"
+
+[[rebuilt]]
+committed = "views/cre_*.lib"
+built = "build/views/cre_*.lib"

@@ -202,6 +202,64 @@ physchecks::run clock_latency {
     }
   }
 
+  # MACRO CLOCK PINS
+  # Each SRAM's clock pin against the registers that launch its inputs or capture its outputs,
+  # the plan of the clock stage (flow/clock_procs.tcl, cre::plan_macro_clocks). Reported, not
+  # judged: the sign-off slack judges the paths.
+  set macro_rows {}
+  foreach inst [$block getInsts] {
+    if { ![[$inst getMaster] isBlock] } {
+      continue
+    }
+    set name [$inst getName]
+    set clock_pins {}
+    set inputs {}
+    set outputs {}
+    foreach pin [get_pins -of_objects [get_cells $name]] {
+      set direction [get_property $pin direction]
+      if { [llength [get_property $pin clocks]] > 0 && $direction eq "input" } {
+        lappend clock_pins $pin
+      } elseif { $direction eq "input" } {
+        lappend inputs $pin
+      } elseif { $direction eq "output" } {
+        lappend outputs $pin
+      }
+    }
+    if { [llength $clock_pins] == 0 } {
+      error "macro $name has no clock pin"
+    }
+    set ends {}
+    if { $inputs ne {} } {
+      set ends [get_fanin -to $inputs -startpoints_only -flat -trace_arcs enabled]
+    }
+    if { $outputs ne {} } {
+      set ends [concat $ends [get_fanout -from $outputs -endpoints_only -flat -trace_arcs enabled]]
+    }
+    set register_pins {}
+    foreach end $ends {
+      if { [$end is_top_level_port] } {
+        continue
+      }
+      foreach pin [get_pins -of_objects [$end instance]] {
+        if { [get_property $pin is_register_clock] } {
+          lappend register_pins $pin
+        }
+      }
+    }
+    set register_sets [collect {} [lsort -unique $register_pins]]
+    foreach clock_pin $clock_pins {
+      lassign [latency $clock_pin] macro_clock macro_latency
+      if { ![dict exists $register_sets $macro_clock] } {
+        error "no register on $macro_clock around macro $name"
+      }
+      lassign [statistics [dict get $register_sets $macro_clock]] count low high mean skew
+      lappend macro_rows [list [get_full_name $clock_pin] $macro_clock $macro_latency $count $low $high $mean]
+    }
+  }
+  if { [llength $macro_rows] == 0 } {
+    error "no macro in $database"
+  }
+
   # TABLE
   puts ""
   puts "Clock latency at $corner, database $database"
@@ -221,6 +279,14 @@ physchecks::run clock_latency {
       dict set means $title $clock $mean
       puts [format "  %-20s %-9s %6d %8.1f %8.1f %8.1f %8.1f" $title $clock $count $low $high $mean $skew]
     }
+  }
+  puts ""
+  puts "  Macro clock pins against the registers around each macro (same clock), in ps"
+  puts [format "  %-56s %-9s %8s %6s %8s %8s %8s %8s" "macro clock pin" clock latency regs min max mean "macro-mean"]
+  foreach row $macro_rows {
+    lassign $row name clock value count low high mean
+    puts [format "  %-56s %-9s %8.1f %6d %8.1f %8.1f %8.1f %+8.1f" $name $clock $value $count $low $high $mean \
+      [expr { $value - $mean }]]
   }
   puts ""
   set difference [expr { [dict get $means exchange clk_axi] - [dict get $means exchange clk_core] }]

@@ -383,7 +383,7 @@ Corrected estimate
 ~~~~~~~~~~~~~~~~~~
 
 We take 71,100 placed instances at global route, with a tolerance of 3% above it (ceiling 73,233).
-This is pass 3's 71,105 (variant ``c1``, the 42,662 um2 outline, scan chains ordered by clock gate), which has 4,721 fewer hold buffers than pass 2.
+This is pass 3's 71,105 (the trial ``c1`` and the release run, the 42,662 um2 outline, scan chains ordered by clock gate), which has 4,721 fewer hold buffers than pass 2.
 The project's instance-count check judges the placed count against this figure, and the specification's 50,000 is reported beside it.
 
 The tolerance comes from what moved between global-route databases of the same netlist:

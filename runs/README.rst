@@ -106,3 +106,25 @@ Cells are standard-cell instances, macros aside.
      - 
      - 75,328 placed instances at global route
      - :doc:`second-pass`
+   * - c2 (pass 3 trial)
+     - ``e0caf45`` with the design review's C3, C4, C6 and C8
+     - global route, stopped with 3 overflows (GRT-0116)
+     - 
+     - 
+     - 
+     - 3
+     - 
+     - 
+     - 
+     - :doc:`third-pass`
+   * - pass-3 (``base``), release 1.0
+     - ``e0caf45`` flow, ECO of ``daaf3db``, sign-off of ``6a93acd``
+     - GDS, ECO, views, the whole sign-off run (SIGNOFF PASS) and the own checks, from an empty ``build/``
+     - +12.8 (sign-off, SS); -53.2 at global route, -40.3 routed before the ECO
+     - 0
+     - +4.5 (sign-off, FF)
+     - 0
+     - 0 after detailed route; sign-off routing and drc passed
+     - 8,684 cells (sign-off)
+     - 62,118 (synthesis), 71,105 placed instances at global route
+     - :doc:`third-pass`

@@ -2,51 +2,59 @@
 
 The CRE picks the victim way for every miss of the context cache of a 2x200G RDMA NIC (4,096 connection contexts, 8-way over 512 sets).
 It takes one lookup per core cycle from the tag pipeline, keeps per-set re-reference state, per-connection reuse and traffic estimates, a sampled re-reference predictor and a table of DMA and timer pins, and returns the victim of a miss 5 cycles after the miss is accepted.
-The block is implemented flat in ASAP7 at 850 MHz on a yield-approved subset of the cell library, with 11 SRAM macros, in an L-shaped outline that wraps a corner of the context data banks.
+The block is implemented flat in ASAP7 at 850 MHz on a yield-approved subset of the cell library, with 11 SRAM macros, in an L-shaped outline of 219.456 x 194.4 um whose north-east notch (109.728 x 97.2 um) holds the context data banks.
 
 ![Routed CRE block](doc/images/cre_routed.png)
 
-*Pass 1 after detailed routing (flow files of commit `afdcffb`, RTL of `20f2227`): the notch at the north-east holds the data banks, the four estimate banks stand on the south edge, the set-state banks on the north edge of the west leg. Supply nets are hidden.*
+*Pass 3, the release run, after the ECO (database `6_final.odb` drawn by `make eco`, scaled to 800 pixels with ImageMagick's `convert`): the notch at the north-east holds the context data banks, the four estimate banks stand on the south edge, the set-state register files on the north edge of the west leg. Supply nets are hidden.*
 
-**Status: not signed off.** The RTL is frozen. Pass 1 ran the flow from synthesis to GDS (flow files of commit `afdcffb`, final-report fix of `a20a045`), and `signoff run signoff/cre.toml --record` judged it in both modes at SS, TT and FF on extracted parasitics (second whole run, 05:43, committed configuration of `ea90411`): **SIGNOFF OPEN**, 25 checks passed, open are slack (setup -16.3 ps, hold -4.5 ps), clocks (clock-pin slew), electrical (signal slew, one port without a buffer) and ir; `runs/signoff.csv` holds its figures. `make signoff` then ran the whole pass once from an empty `build/` in a fresh clone of commit `3797bbe` (207 minutes) and repeated pass 1 exactly: the same placement, route and sign-off figures, SIGNOFF OPEN on the same four checks. `signoff/pending` lists every open check with its figure and cause, and `runs/first-pass.rst` records both runs. Since then the bump model has pads (the IR figures below). Pass 2 (flow of `afa834b`, `runs/second-pass.rst`) cleared the clock check and the port buffer, but sign-off of it (12:04, `--record`) says SIGNOFF FAIL: one M4 spacing marker at `victim_ready` in routing, and the stale clock row (now removed); open are setup -69.5 ps, hold -7.4 ps, 11 slews and VSS drop 3.04%.
+**Status: signed off.** `signoff run signoff/cre.toml --record` on release 1.0 says **SIGNOFF PASS cre: 30 passed; not applicable: frozen, antenna, levels, record**, in both modes at SS, TT and FF on extracted parasitics, and every own check and every check's bad input passed.
+Release 1.0 is pass 3: the flow from synthesis to GDS (flow files of commit `e0caf45`, unchanged since), the ECO on the routed database (`daaf3db`), the hand-off views, the sign-off run (configuration and empty pending list of `6a93acd`, 23:04) and the own checks, run from an empty `build/` one stage after another in the order that `make signoff` runs them.
+The views committed under `views/` and the README, records and path excerpts came after that run, in the release commit tagged `v1.0`; a whole `make signoff` from a clean checkout of that commit has not been run, so the figures below are those of the stage-by-stage run.
+The run record *Third pass: closure by cause* (under `runs/`) holds the run and every attempt that decided something, and `runs/signoff.csv` holds its figures.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Lookup rate in the workload | 100% | 100.00% | `signoff run --only bench`, commit `8f48952` |
+| Lookup rate in the workload | 100% | 100.00% | release sign-off run (`bench`) |
 | Victim latency | at most 6 cycles | 5 | same run |
 | Estimators against the bit-true model | exact | exact (every estimate and set-state row of both cases) | same run, `+test=bittrue`, `+test=victims` |
 | Testbench runs | all pass | 12 of 12 | same run |
-| Mutants caught, all modules | 85% (26 of 30) | 29 of 30 (one sampler sweep mutant survives; no test can see it, since nothing reaches the memory during the sweep) | `signoff run --only mutants`, bench of this commit |
-| Mutants caught, control logic | 70% (14 of 20) | 18 of 20 | same run |
-| Coverage of lines and branches | 90% | 99.9% of lines, 99.3% of branches | `signoff run --only coverage` (`build/signoff/coverage`), commit `afdcffb`, RTL of `20f2227` |
-| Core clock, after the tree | 1,176 ps at SS and FF | setup +5.1 ps and hold met with the flow's 5 and 10 ps margins, placement parasitics | pass 1, `4_1_cts.log` |
-| Core clock, at global route | 1,176 ps at SS and FF | setup +5.1 ps and hold met with the same margins, global-route parasitics (not yet extracted) | pass 1, `5_1_grt.log` |
-| `clk_axi` to `clk_core` latency at the exchange registers (R8) | within 30 ps at SS and FF | -2.7 ps at SS, -4.4 ps at FF on extracted parasitics (+0.2 and -3.8 ps on placement estimates after the tree) | `check_clocks.tcl` of this commit on the whole pass's `6_final.odb` and sign-off SPEF (`3797bbe`); `make check-clocks` on pass 1's `4_1_cts.odb` |
-| Global-route overflow | none | none, 24.3% of the derated resources used | pass 1, `5_1_grt.log` |
-| Size | about 50,000 placed instances | 62,118 cells after synthesis; 75,577 placed instances at global route (taps, tree, 7,309 hold buffers included), 1.51 times the estimate | `signoff --only size`; `make check-count` on pass 1's `5_1_grt.odb` |
-| Utilization of the L at placement | 53% | 52.0% (cells without taps, and macros, over the L) | `make check-utilization` on pass 1's `3_place.odb` |
-| Scan chains | ten, balanced in each domain | 8 x 925/926 on `clk_core`, 312 on `clk_axi`, 20 on `clk_tb`; all ten flush in a gate-level shift simulation | `make scan-flush` on pass 1's `5_1_grt.odb` netlist and on its `6_final.v` |
-| Cells off the approved list | none | none in the synthesized netlist | `make check-cells-synth` on base-48 |
-| SLVT share | at most 28% | 0% of the placed instances (RVT and LVT only) | base-48b placed database |
-| Protocol and pipeline models | no error | 8 configurations pass, largest 4.4M states | `make -C formal model` |
-| Setup, sign-off | 0 or better in both modes at every corner | -16.3 ps at SS in the functional mode, 85 endpoints, TNS -0.55 ns; shift mode met | whole `signoff run` of pass 1 (05:43), commit `ea90411` |
-| Hold, sign-off | 0 or better in both modes at every corner | -4.5 ps at FF in both modes, 2 SRAM write-data pins | same run |
-| Clock-pin slew at TT | at most 60 ps | 205 ps on the worst of 95 pins over | same run |
-| Static IR drop | at most 3% | 2.30% on VDD, 3.04% on VSS with each bump a 16 um pad on two M9 straps; 5.5% and 6.4% with one source point a bump | `signoff run --only ir` on pass 1, configuration of `9d7c0ea`; the whole run above |
-| LVS, antenna, equivalence, gate-level bench, parasitics, power | pass | pass | same run |
-| Cells off the approved list, SLVT share, final netlist | none, at most 28% | none, 0% | `make check-cells` on pass 1's `6_final.v` |
-| Four-state reset check | no control output unknown | 10 of 10 known | `make xcheck` on pass 1's `6_final.v` |
+| Mutants caught, all modules | 85% | 29 of 30 (96.7%); survivor 8 (sampler sweep write enable) only repeats the sweep's own clear of the 64 rows while nothing else can reach them | same run (`mutants`) |
+| Mutants caught, control logic | 70% | 19 of 20 (95%), one proved equivalent | same run |
+| Coverage of lines and branches | 90% | 99.9% of lines, 99.3% of branches | same run (`coverage`) |
+| Setup, sign-off | 0 or better in both modes at every corner | +12.8 ps at SS in the functional mode (estimator 2 forward select to its reuse estimate); shift mode +6.66 ns | same run (`slack`) |
+| Hold, sign-off | 0 or better in both modes at every corner | +4.5 ps at FF in both modes (a slot-data link inside estimator 2) | same run |
+| Clock-pin slew at TT | at most 60 ps | 26.6 ps | same run (`clocks`) |
+| Port registers against their clock's mean latency | within 5% of the period | 54.6 ps of 58.8 on `clk_core` at SS, 20.1 of 117.6 on `clk_axi` | same run |
+| Signal slew and load | Liberty's limits | worst slew 0.315 ns of 0.32 at SS, no pin over | same run (`electrical`) |
+| `clk_axi` to `clk_core` latency at the exchange registers (R8) | within 30 ps at SS and FF | -8.6 ps at SS, -7.8 ps at FF on extracted parasitics | `make check-clocks`, release run |
+| Routing | no violation | 0 after detailed route; sign-off routing and DRC pass, no opens or shorts | release run, `5_2_route.log` and sign-off |
+| Static IR drop | at most 3% | 1.88% on VDD, 2.62% on VSS, with each bump a 16 um pad on two M9 straps | release sign-off run (`ir`) |
+| Power in the workload | reported | 65.25 mW at TT, of which 54.0 mW the SRAM macros (their stated power, an estimate) and 1.44 mW leakage | same run (`power`) |
+| Die outline | at most 42,700 um2 | 42,662 um2 (219.456 x 194.4 um, the notch a quarter) | same run (`goals`) |
+| Utilization of the L at placement | 53% | 52.9% (cells without taps, and macros, over the L) | `make check-utilization` on the release run's `3_place.odb` |
+| Size | about 50,000 placed instances | 62,118 cells after synthesis; 71,105 placed instances at global route, 1.42 times the estimate, because the estimate left out taps (6,045), the clock tree (1,600) and hold buffers (3,246) and synthesis came well above its planned 41,000 cells at 48 timer slots, the lowest allowed; within 3% of the plan's corrected estimate of 71,100 (plan, Sizing) | `make check-count` on the release run's `6_final.odb`; `make count-by-kind` on its `5_1_grt.odb` |
+| Scan chains | ten, balanced in each domain | 8 x 925/926 on `clk_core`, 312 on `clk_axi`, 20 on `clk_tb`; all ten flush in a gate-level shift simulation | `make scan-flush` on the release run's `6_final.v` |
+| Cells off the approved list, SLVT share | none, at most 28% | none, 0% (RVT and LVT only) | `make check-cells` on the release run's `6_final.v` |
+| Four-state reset check | no control output unknown | 10 of 10 known | `make xcheck` on the release run's `6_final.v` |
+| LVS, equivalence, gate-level bench, parasitics, SDC, crossings | pass | pass | release sign-off run |
+| Protocol and pipeline models | no error | 8 configurations pass, largest 4.4M states | `make -C formal model` (outside CI, not rerun for the release) |
 
-The synthesized size is well above the planned 41,000 cells, because the timer tree alone takes about 20,000 cells at 48 slots (26,108 at 64). The slot count is at the lowest value the requirements allow.
+The synthesized size is well above the planned 41,000 cells, because the timer tree alone takes about 20,000 cells at 48 slots. The slot count is at the lowest value the requirements allow.
+
+## Hand-off
+
+`make views` builds the block's views from the final database into `build/views/`: GDS, LEF abstract, Liberty timing models at SS, TT and FF, routed netlists with and without physical cells, SPEF at each corner, a hand-off SDC for each corner and the pin table.
+The LEF and the Liberty files are committed under `views/`, and every whole sign-off run compares them with the ones just built.
+The *CRE integration notes* (under `doc/`) give the top-level owner the outline and notch, pins, clocks and their latencies, port budgets, power and drop, scan, resets and what rests on the SRAMs' typical-only views.
 
 ## RTL freeze
 
 The RTL is frozen at commit `20f2227`, the last change to `rtl/`.
-The first pass through the clock tree and routing called for no RTL change.
+No pass through the clock tree and routing has called for an RTL change since.
 From here an RTL change needs a reason from a report, a review or a failing test, given in its commit message.
-Coverage is part of CI since the freeze: `signoff run --only coverage` on this RTL measured 99.9% of lines and 99.3% of branches (run `build/signoff/coverage` at commit `afdcffb`, RTL of `20f2227`).
 
 ## Layout of the repository
 
@@ -57,27 +65,31 @@ Coverage is part of CI since the freeze: `signoff run --only coverage` on this R
 | `model/` | the Python reference model and the generator of `tests/cases/` |
 | `formal/` | Murphi models of the message protocol and the set-state pipeline (`make -C formal model`, outside CI) |
 | `constraints/` | functional and shift-mode SDC |
-| `flow/` | the block's flow scripts on ORFS (setup, floorplan, pins, power grid, scan, and the clock stage before and after the tree) |
-| `scripts/` | the approved cell list, the netlist cell check, the floorplan check, the gate-level scan flush and reset check (`gatesim/`), the utilization, clock and count checks (`physchecks/`) and the bump points of the power analysis |
+| `flow/` | the block's flow scripts on ORFS (setup, floorplan, pins, power grid, scan, the clock stage before and after the tree, the ECO) and the view writers and checks (`flow/views/`) |
+| `scripts/` | the approved cell list, the netlist cell check, the floorplan check, the gate-level scan flush and reset check (`gatesim/`), the utilization, clock and count checks (`physchecks/`), the bump points of the power analysis and the path excerpts of a sign-off run |
 | `signoff/` | the sign-off configuration, the locked limits and the pending list |
+| `views/` | the LEF abstract and Liberty timing models handed to the top, written by `make views` and copied by `make views-update` |
 | `doc/` | the plan, the interface specification, unit boundaries, verification plan, estimator derivation, protocol models, review table and integration notes |
-| `runs/` | the table of flow runs and the run records |
+| `runs/` | the table of flow runs, the run records and path excerpts |
 | `sim/` | behavioural models of the SRAM macros with the LEF pins, and of the clock-gate cell for plain simulation |
 
 ## Tools
 
-The project needs the installed ASAP7 kit and OpenROAD flow scripts (`$FLOW_HOME`), Yosys with `read_slang`, OpenROAD, OpenSTA, Verilator, Icarus Verilog (the gate-level scan flush and reset check), Python 3 and the machine's `signoff` command, which is the project's sign-off: only its `SIGNOFF PASS` on a whole run counts as signed off. `rumur` (Debian) runs the protocol models.
+The project needs the installed ASAP7 kit and OpenROAD flow scripts (`$FLOW_HOME`), Yosys with `read_slang`, OpenROAD, OpenSTA, Verilator, Icarus Verilog (the gate-level scan flush and reset check), KLayout (the layout pictures), Python 3 and the machine's `signoff` command, which is the project's sign-off: only its `SIGNOFF PASS` on a whole run counts as signed off. `rumur` (Debian) runs the protocol models.
 
 ## Commands
 
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: `signoff run` of lock, design, bench, coverage and mutants, the cell-check faults, the flow through placement, `signoff run --early` on the placed database, and the floorplan check |
-| `make signoff` | the whole pass from an empty `build/`: synthesis through GDS, `signoff run` of every check in both modes with `--record`, the bad inputs of the project's own checks, then the own checks |
+| `make signoff` | the whole pass from an empty `build/`: synthesis through GDS, the ECO, the views, `signoff run` of every check in both modes with `--record`, the bad inputs of the project's own checks, then the own checks; its last lines give the sign-off verdict and each own check's result, and it fails if any of them failed |
 | `make cells` | builds the approved cell list under `build/cells/` |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `finish` | the flow stages, each saving its database under `build/flow/` |
-| `make signoff-own` | the project's own checks on the final results: approved cells and SLVT share, scan flush through every chain, four-state reset check, utilization of the L, clock latencies, placed count |
-| `make signoff-own-faults` | each own check on a bad input, which must fail for its own reason |
+| `make eco` | the ECO on the routed database with its extracted parasitics: threshold-voltage swaps for setup and slew, which keep every wire; its result becomes the final database |
+| `make views`, `make views-update` | the hand-off views, each with its check; the copy of the LEF and Liberty files into `views/` |
+| `make signoff-own` | the project's own checks on the final results: approved cells and SLVT share, scan flush through every chain, four-state reset check, utilization of the L, clock latencies (and the macro clock pins against their registers), placed count |
+| `make signoff-own-faults` | each own check, and each view check, on a bad input, which must fail for its own reason |
+| `make count-by-kind` | placed instances of each database by the flow step that made them |
 | `make -C formal model` | the Murphi models |
 | `python3 model/gen_cases.py` | regenerates `tests/cases/` |
 
@@ -85,10 +97,12 @@ The project needs the installed ASAP7 kit and OpenROAD flow scripts (`$FLOW_HOME
 
 ## Open items
 
-- Sign-off misses of pass 1 and of the whole pass, each a row of `signoff/pending`: setup -16.3 ps and hold -4.5 ps, clock-pin slew at TT (95 pins, 205 ps), 66 signal slews and `scan_in[9]` without a port buffer, and IR drop (3.04% on VSS with the pad model). The pass-2 flow (`afa834b`) addresses all but the drop; at global route it shows no clock pin over 60 ps at TT on placement estimates, setup +20.2 ps and hold met with its margins. `make eco` repairs on extracted parasitics, but its route restarted a whole first iteration and was stopped; it has no routed result.
-- `make signoff` ends with an error while `check-count` fails (by design of the check), so its last step reports failure even when sign-off itself says OPEN.
-- The placed count is 1.51 times the 50,000 estimate at global route; the timer tree and 7,309 hold buffers account for most of the excess. `make check-count` fails.
-- OpenROAD crashes in `set_load` when the SDC is read again after the tree (signal 11 in `delaysInvalidFromFanin`); the second reading skips drivers and loads (`runs/first-pass.rst`).
+- Setup (+12.8 ps), hold (+4.5 ps), port register latency (54.6 of 58.8 ps) and the worst signal slew (0.315 of 0.32 ns) pass with small margins. The hold and port-register margins come from LVT swaps of five clock buffers in the ECO, not from the tree itself.
+- The clock stage's leaf split (`cre::split_clock_leaves`) placed some leaf copies far from their parent driver (`cre_clksplit_150`: 51 um, 103 ps at FF), which caused the last hold miss and the late port registers. The ECO repairs the effect; the cause in the clock stage is not fixed.
+- The ECO cannot insert buffers, since an incremental detailed route of this block was too slow when tried in pass 2; a same-outline hold buffer swap broke pin connections in the extraction and was dropped (*Third pass: closure by cause*, ECO).
+- The design review's C3, C4, C6 and C8 are not in the release: pass 3 routed clean without C3 and C4, and the one run with all four (`c2`) overflowed at global route.
+- CI runs the flow through placement only and has not been timed against its 20-minute aim on a clean machine; on this machine synthesis and placement took about 10 minutes of the release run.
+- The equivalence proof that sets mutant 101 aside runs under a CPU-time limit. On a loaded machine it ended without a proof in two runs of `--only mutants`, which then counted the mutant as a survivor (control draw 19 of 20 either way).
 - With `scan_en` at 0, five chains end on flops without reset, so their `scan_out` is unknown after reset. The interface specification defines `scan_out` only in the shift mode; the four-state check watches it without counting it.
-- The views for hand-off are not written.
 - A waiting fill clear can be delayed by newer clears of its bank, because the free write cycle takes the lowest table entry (review table, case M3).
+- OpenROAD crashes in `set_load` when the SDC is read again after the tree (signal 11 in `delaysInvalidFromFanin`); the second reading skips drivers and loads (the first pass's run record).

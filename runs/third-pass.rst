@@ -146,14 +146,14 @@ The launch branch passes ``clknet_2_3_0``, on which the plan hung three estimate
 Detailed route
 --------------
 
-The route of pass 3 ran alone on the machine with 14 threads: 1 h 08 min, 29.0 GB at its peak.
+The route of pass 3 ran with 14 threads, with only single-thread timing sessions beside it: 1 h 08 min, 29.0 GB at its peak.
 It left 27,166 violations after the first iteration, then 4,478, 3,345, 102 and 11, and 2 from the sixth iteration to the last but one, which cleared them: none at the end.
 Wire 565,720 um (pass 2: 546,641), 764,189 vias; no antenna violation.
 No marker lies at the notch edges (sign-off ``routing`` below), so the notch edge strips cured pass 2's M4 marker without the review's C3 and C4.
 
 On the flow's final extraction, read for each corner, the routed database timed at setup -40.3 ps (TNS -0.71 ns) and hold -4.3 ps.
 Global route had written -53.2 ps and +15.0 ps with the flow's own margins, so extraction came out 13 ps better for setup than the global-route estimate, where pass 2 lost 20 ps (class 2 of the estimates above).
-Hold lost about 19 ps, on five scan and slot-row paths inside the estimator slots at FF.
+Hold fell from +15.0 to -4.3 ps, on shift and slot-row inputs inside the estimator slots at FF.
 
 ECO
 ---

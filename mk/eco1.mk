@@ -35,7 +35,8 @@ ECO1_REPORTS  = $(FLOW_WORK)/reports/asap7/cre/$(ECO1_VARIANT)
 ECO1_LOGS     = $(FLOW_WORK)/logs/asap7/cre/$(ECO1_VARIANT)
 ECO1_START    = $(ECO_RESULTS)/6_final.odb
 ECO1_PATCH    = $(ECO1_DIR)/patch.json
-ECO1_THREADS ?= 8
+# The detailed route is most of the ECO's time; it runs alone, at the flow's route thread count.
+ECO1_THREADS ?= $(FLOW_ROUTE_CORES)
 # The patch needs NumPy and python-sat.
 ECO1_PYTHON  ?= python3
 

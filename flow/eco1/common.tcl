@@ -2,6 +2,8 @@ namespace eval eco1 {
   variable snapshots
   variable access_misses {{u_timer_tree.g_slot\[40\].due_q$_DFF_P_/SE}}
   variable fill_pattern {^(FILLER|DECAP)}
+  # Target density of the new cells' global placement: the released flow's PLACE_DENSITY
+  variable density 0.62
 }
 
 set_thread_count $::env(ECO1_THREADS)
@@ -139,6 +141,13 @@ proc eco1::place_new { new_instances } {
       $inst setPlacementStatus FIRM
     }
   }
+  # Seeded at the mean of their neighbours, the new cells legalized into one packed cluster in
+  # the nearest free area (5 um bins at 100% of their area), which the detailed router could not
+  # route under the released wires (34,334 violations after four iterations). The global placer
+  # spreads them first, to the released flow's placement density, with every released cell fixed
+  # (FIRM) as an obstacle; the fullest 5 um bin then holds 65%.
+  global_placement -skip_initial_place -density $::eco1::density \
+    -skip_io
   detailed_placement
   foreach {inst status} $statuses {
     $inst setPlacementStatus $status

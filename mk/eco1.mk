@@ -42,7 +42,9 @@ ECO1_PYTHON  ?= python3
 
 .PHONY: eco1-patch eco1-patch-faults eco1-apply eco1-route eco1-finish eco1
 
-eco1-patch: $(PHYS_LIBERTY)/SS.txt
+# physchecks.mk, which names the liberty list, is read after this file.
+.SECONDEXPANSION:
+eco1-patch: $$(PHYS_LIBERTY)/SS.txt
 	$(ECO1_PYTHON) scripts/eco_patch.py --old $(ECO_RESULTS)/6_final.v --new $(ECO1_SYNTH_RESULTS)/1_2_yosys.v \
 	  --liberty $(PHYS_LIBERTY)/SS.txt --out $(ECO1_PATCH) > $(ECO1_DIR)/patch.log 2>&1; \
 	  status=$$?; cat $(ECO1_DIR)/patch.log; exit $$status
@@ -242,7 +244,7 @@ eco1-picture:
 	convert -background white mvg:$(ECO1_DIR)/picture.mvg $(ECO1_DIR)/eco1_placed.png
 
 # A patch cut off after one round must fail and say so, not write a partial patch as good.
-eco1-patch-faults: $(PHYS_LIBERTY)/SS.txt
+eco1-patch-faults: $$(PHYS_LIBERTY)/SS.txt
 	$(ECO1_PYTHON) scripts/eco_patch.py --old $(ECO_RESULTS)/6_final.v --new $(ECO1_SYNTH_RESULTS)/1_2_yosys.v \
 	  --liberty $(PHYS_LIBERTY)/SS.txt --out $(ECO1_DIR)/patch_one_round.json --rounds 1 \
 	  > $(ECO1_DIR)/patch_one_round.log 2>&1; status=$$?; tail -1 $(ECO1_DIR)/patch_one_round.log; \

@@ -52,11 +52,13 @@ eco1-patch: $$(PHYS_LIBERTY)/SS.txt
 # PLACE AND ROUTE
 # The patch on the released database, with new cells in free sites and the changed nets routed
 # incrementally. Its result is the new variant's filled database.
-eco1-apply:
+eco1-apply: $$(PHYS_LIBERTY)/SS.txt
 	rm -rf $(foreach area,results logs reports objects,$(FLOW_WORK)/$(area)/asap7/cre/$(ECO1_VARIANT))
 	mkdir -p $(ECO1_RESULTS) $(ECO1_REPORTS) $(ECO1_LOGS)
 	ECO1_START=$(ECO1_START) ECO1_PATCH=$(ECO1_PATCH) ECO1_OUT=$(ECO1_RESULTS)/6_0_placed.odb \
-	  ECO1_REPORTS=$(ECO1_REPORTS) ECO1_THREADS=$(ECO1_THREADS) \
+	  ECO1_REPORTS=$(ECO1_REPORTS) ECO1_THREADS=$(ECO1_THREADS) ECO1_SDC=$(ECO_RESULTS)/6_1_fill.sdc \
+	  ECO1_SLOW_LIBS=$(PHYS_LIBERTY)/SS.txt ECO1_FAST_LIBS=$(PHYS_LIBERTY)/FF.txt \
+	  ECO1_DONT_USE="$(FLOW_DONT_USE)" PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 	  openroad -no_init -no_splash -exit flow/eco1/apply.tcl > $(ECO1_LOGS)/6_0_apply.log 2>&1; \
 	  status=$$?; grep '^ECO1\|ERROR' $(ECO1_LOGS)/6_0_apply.log; exit $$status
 	$(MAKE) --no-print-directory eco1-route

@@ -4,6 +4,15 @@
 source [file join [file dirname [info script]] common.tcl]
 package require json
 
+# Both repair corners, as the released flow's repair reads them
+define_corners slow fast
+foreach {corner list} [list slow $::env(ECO1_SLOW_LIBS) fast $::env(ECO1_FAST_LIBS)] {
+  set channel [open $list]
+  foreach file [split [string trim [read $channel]]] {
+    read_liberty -corner $corner $file
+  }
+  close $channel
+}
 read_db $::env(ECO1_START)
 set block [ord::get_db_block]
 set channel [open $::env(ECO1_PATCH)]
@@ -69,9 +78,12 @@ puts "ECO1 netlist: [llength [dict get $patch removed]] cells removed,\
   [llength [dict get $patch reconnect]] endpoints reconnected"
 
 # PLACEMENT
+foreach inst $new_insts {
+  dict set ::eco1::new_names [$inst getName] 1
+}
 eco1::time_step "placement" {
   eco1::seed_locations $new_insts
-  eco1::place_new $new_insts
+  set fills [eco1::place_new $new_insts]
 }
 
 # CLOCK AND SCAN
@@ -85,6 +97,26 @@ eco1::time_step "clock and scan" {
 }
 eco1::global_connect
 
+# TIMING REPAIR
+# Patch cells that the repair removed are gone; its buffers join the new cells.
+eco1::time_step "repair" {
+  foreach name [eco1::repair $::env(ECO1_SDC) touched] {
+    dict set ::eco1::new_names $name 1
+  }
+  set new_insts {}
+  dict for {name -} $::eco1::new_names {
+    set inst [$block findInst $name]
+    if { $inst ne "NULL" } {
+      lappend new_insts $inst
+    }
+  }
+  eco1::with_released_fixed $new_insts {
+    detailed_placement
+  }
+  check_placement
+  eco1::refill $fills $new_insts
+}
+
 # ROUTING
 # Only the nets that gained or lost a pin lose their wires.
 foreach inst $new_insts {
@@ -97,6 +129,10 @@ foreach inst $new_insts {
 set channel [open $::env(ECO1_REPORTS)/changed_nets.txt w]
 foreach name [lsort [dict keys $touched]] {
   set net [$block findNet $name]
+  if { $net eq "NULL" } {
+    dict unset touched $name
+    continue
+  }
   if { [$net getWire] ne "NULL" } {
     odb::dbWire_destroy [$net getWire]
   }

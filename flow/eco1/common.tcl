@@ -4,6 +4,13 @@ namespace eval eco1 {
   variable fill_pattern {^(FILLER|DECAP)}
   # Target density of the new cells' global placement: the released flow's PLACE_DENSITY
   variable density 0.62
+  # Repair margins before routing, in ps: the released flow's SETUP_SLACK_MARGIN,
+  # HOLD_SLACK_MARGIN and SLEW_MARGIN (percent)
+  variable setup_margin 20
+  variable hold_margin 15
+  variable slew_margin 20
+  # Names of the patch's cells and of the repair's, filled in by the apply script
+  variable new_names [dict create]
 }
 
 set_thread_count $::env(ECO1_THREADS)
@@ -130,8 +137,25 @@ proc eco1::place_new { new_instances } {
     }
   }
 
+  # Seeded at the mean of their neighbours, the new cells legalized into one packed cluster in
+  # the nearest free area (5 um bins at 100% of their area), which the detailed router could not
+  # route under the released wires (34,334 violations after four iterations). The global placer
+  # spreads them first, to the released flow's placement density, with every released cell fixed
+  # (FIRM) as an obstacle; the fullest 5 um bin then holds 65%.
+  eco1::with_released_fixed $new_instances {
+    global_placement -skip_initial_place -density $::eco1::density -skip_io
+    detailed_placement
+  }
+  return $fills
+}
+
+
+# Runs a script with every instance but the given ones FIRM, so that the placers move only those,
+# and gives the others their own status back.
+proc eco1::with_released_fixed { movable script } {
+  set block [ord::get_db_block]
   set new [dict create]
-  foreach inst $new_instances {
+  foreach inst $movable {
     dict set new [$inst getName] 1
   }
   set statuses {}
@@ -141,21 +165,156 @@ proc eco1::place_new { new_instances } {
       $inst setPlacementStatus FIRM
     }
   }
-  # Seeded at the mean of their neighbours, the new cells legalized into one packed cluster in
-  # the nearest free area (5 um bins at 100% of their area), which the detailed router could not
-  # route under the released wires (34,334 violations after four iterations). The global placer
-  # spreads them first, to the released flow's placement density, with every released cell fixed
-  # (FIRM) as an obstacle; the fullest 5 um bin then holds 65%.
-  global_placement -skip_initial_place -density $::eco1::density \
-    -skip_io
-  detailed_placement
+  uplevel 1 $script
   foreach {inst status} $statuses {
     $inst setPlacementStatus $status
   }
+}
 
-  # FILL
-  # The placer's own fill command reads its grid from before the fill went back, so the gaps
-  # beside new cells are filled here, widest fill cell first.
+# TIMING REPAIR
+# The patch's cells come from a synthesis that never saw their places, and they hang new loads
+# on released nets: on the first routed result, 1,536 endpoints missed setup at SS by up to
+# 556 ps (released drivers with 26 new loads at 260 ps slew, long wires to the new cells). So
+# before routing, with placement parasitics, the resizer repairs slew, capacitance and fanout,
+# then setup and hold, with the released flow's margins before routing.
+# Its reach is the change: every net without a new cell's pin is dont-touch, released buffers
+# stay, and no pin swaps or gate clones. A released cell may be resized where the new cell fits in its own place beside
+# its released neighbours (it keeps its origin); otherwise it gets its old master back. Instances
+# dont-touch would also bar buffers in front of their inputs (RSZ-3006), so they are not.
+# Returns the names of the instances that the repair added, and adds every net of a released
+# cell whose master or connections changed to the touched nets.
+proc eco1::repair { sdc touched_var } {
+  upvar 1 $touched_var touched
+  set block [ord::get_db_block]
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [eco1::connections $inst]
+  }
+  set held {}
+  foreach net [$block getNets] {
+    if { [$net getSigType] in {POWER GROUND} || [$net isDoNotTouch] } {
+      continue
+    }
+    set free 0
+    foreach iterm [$net getITerms] {
+      if { [dict exists $::eco1::new_names [[$iterm getInst] getName]] } {
+        set free 1
+        break
+      }
+    }
+    if { !$free } {
+      $net setDoNotTouch 1
+      lappend held [$net getName]
+    }
+  }
+  read_sdc $sdc
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  set_propagated_clock [all_clocks]
+  set_dont_use $::env(ECO1_DONT_USE)
+  estimate_parasitics -placement
+  eco1::report_timing "repair, before"
+  repair_design -slew_margin $::eco1::slew_margin -verbose
+  # Pin swaps and gate clones connect a released cell's pins to other nets, where a held net
+  # stops the resizer (ODB-0373).
+  repair_timing -setup -setup_margin $::eco1::setup_margin -skip_buffer_removal -skip_pin_swap \
+    -skip_gate_cloning -verbose
+  repair_timing -hold -hold_margin $::eco1::hold_margin -setup_margin $::eco1::setup_margin \
+    -skip_buffer_removal -skip_pin_swap -skip_gate_cloning -verbose
+  eco1::report_timing "repair, after"
+  foreach name $held {
+    [$block findNet $name] setDoNotTouch 0
+  }
+
+  # Released cells: sized in place where they fit, and their nets routed again where the
+  # master's pins or the connections changed.
+  set occupied [dict create]
+  foreach inst [$block getInsts] {
+    if { ![dict exists $::eco1::new_names [$inst getName]] && [dict exists $before [$inst getName]] } {
+      set box [$inst getBBox]
+      dict lappend occupied [$box yMin] [list [$box xMin] [$box xMax] [$inst getName]]
+    }
+  }
+  set kept 0
+  set reverted 0
+  set rewired 0
+  set added {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if { ![dict exists $before $name] } {
+      lappend added $name
+      continue
+    }
+    if { [dict exists $::eco1::new_names $name] } {
+      continue
+    }
+    set old [dict get $before $name]
+    set now [eco1::connections $inst]
+    if { $now eq $old } {
+      continue
+    }
+    set old_master [lindex $old 0]
+    if { [lindex $now 0] ne $old_master } {
+      set box [$inst getBBox]
+      set fits [expr { [$box xMax] <= [[$block getCoreArea] xMax] }]
+      foreach span [expr { [dict exists $occupied [$box yMin]] ? [dict get $occupied [$box yMin]] : {} }] {
+        lassign $span x0 x1 other
+        if { $other ne $name && [$box xMin] < $x1 && [$box xMax] > $x0 } {
+          set fits 0
+          break
+        }
+      }
+      if { $fits } {
+        incr kept
+      } else {
+        $inst swapMaster [eco1::master $old_master]
+        incr reverted
+      }
+    }
+    set now [eco1::connections $inst]
+    if { [lrange $now 1 end] eq [lrange $old 1 end]
+         && [regsub {_ASAP7_75t_[A-Z]+$} [lindex $now 0] {}] eq [regsub {_ASAP7_75t_[A-Z]+$} $old_master {}] } {
+      # A threshold-voltage twin has the same outline and pins: the wires stay.
+      continue
+    }
+    foreach entry [concat [lrange $old 1 end] [lrange $now 1 end]] {
+      if { [lindex $entry 1] ne "" } {
+        dict set touched [lindex $entry 1] 1
+      }
+    }
+    incr rewired
+  }
+  foreach name [dict keys $before] {
+    if { ![dict exists $::eco1::new_names $name] && [$block findInst $name] eq "NULL" } {
+      utl::error FLW 946 "The repair removed released cell $name"
+    }
+  }
+  puts "ECO1 repair: [llength $added] cells added; released cells changed: $rewired,\
+    $kept resized in place, $reverted given their old master back for want of room"
+  return $added
+}
+
+# Master and pin-to-net list of an instance
+proc eco1::connections { inst } {
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    lappend pins [list [[$iterm getMTerm] getName] [expr { $net eq "NULL" ? "" : [$net getName] }]]
+  }
+  return [list [[$inst getMaster] getName] {*}$pins]
+}
+
+proc eco1::report_timing { tag } {
+  puts "ECO1 $tag: setup [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps,\
+    hold [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps"
+  report_tns -digits 1
+}
+
+# FILL
+# The fill taken out by eco1::place_new goes back with its own name and place where it overlaps
+# no new cell. The placer's own fill command reads its grid from before the fill went back, so
+# the gaps beside new cells are filled here, widest fill cell first.
+proc eco1::refill { fills new_instances } {
+  set block [ord::get_db_block]
   set spans [dict create]
   foreach inst $new_instances {
     set box [$inst getBBox]

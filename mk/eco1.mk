@@ -50,15 +50,19 @@ eco1-patch: $$(PHYS_LIBERTY)/SS.txt
 	  status=$$?; cat $(ECO1_DIR)/patch.log; exit $$status
 
 # PLACE AND ROUTE
+# The apply script's inputs besides the patch: the released database, its SDC, both repair
+# corners' Liberty lists and the flow's withheld cells
+ECO1_APPLY_ENV = ECO1_START=$(ECO1_START) ECO1_THREADS=$(ECO1_THREADS) ECO1_SDC=$(ECO_RESULTS)/6_1_fill.sdc \
+  ECO1_SLOW_LIBS=$(PHYS_LIBERTY)/SS.txt ECO1_FAST_LIBS=$(PHYS_LIBERTY)/FF.txt \
+  ECO1_DONT_USE="$(FLOW_DONT_USE)" PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7
+
 # The patch on the released database, with new cells in free sites and the changed nets routed
 # incrementally. Its result is the new variant's filled database.
 eco1-apply: $$(PHYS_LIBERTY)/SS.txt
 	rm -rf $(foreach area,results logs reports objects,$(FLOW_WORK)/$(area)/asap7/cre/$(ECO1_VARIANT))
 	mkdir -p $(ECO1_RESULTS) $(ECO1_REPORTS) $(ECO1_LOGS)
-	ECO1_START=$(ECO1_START) ECO1_PATCH=$(ECO1_PATCH) ECO1_OUT=$(ECO1_RESULTS)/6_0_placed.odb \
-	  ECO1_REPORTS=$(ECO1_REPORTS) ECO1_THREADS=$(ECO1_THREADS) ECO1_SDC=$(ECO_RESULTS)/6_1_fill.sdc \
-	  ECO1_SLOW_LIBS=$(PHYS_LIBERTY)/SS.txt ECO1_FAST_LIBS=$(PHYS_LIBERTY)/FF.txt \
-	  ECO1_DONT_USE="$(FLOW_DONT_USE)" PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	ECO1_PATCH=$(ECO1_PATCH) ECO1_OUT=$(ECO1_RESULTS)/6_0_placed.odb ECO1_REPORTS=$(ECO1_REPORTS) \
+	  $(ECO1_APPLY_ENV) \
 	  openroad -no_init -no_splash -exit flow/eco1/apply.tcl > $(ECO1_LOGS)/6_0_apply.log 2>&1; \
 	  status=$$?; grep '^ECO1\|ERROR' $(ECO1_LOGS)/6_0_apply.log; exit $$status
 	$(MAKE) --no-print-directory eco1-route
@@ -221,13 +225,13 @@ ECO1_TRIAL_REGISTER = u_pin_table.candidate_valid[0]$$_SDFF_PN0_
 
 .PHONY: eco1-trial
 
-eco1-trial:
+eco1-trial: $$(PHYS_LIBERTY)/SS.txt
 	rm -rf $(ECO1_TRIAL)
 	mkdir -p $(ECO1_TRIAL)
 	$(PYTHON_EXE) scripts/eco_trial_patch.py --old $(ECO_RESULTS)/6_final.v --register '$(ECO1_TRIAL_REGISTER)' \
 	  --out $(ECO1_TRIAL)/patch.json
-	ECO1_START=$(ECO1_START) ECO1_PATCH=$(ECO1_TRIAL)/patch.json ECO1_OUT=$(ECO1_TRIAL)/placed.odb \
-	  ECO1_REPORTS=$(ECO1_TRIAL) ECO1_THREADS=$(ECO1_THREADS) \
+	ECO1_PATCH=$(ECO1_TRIAL)/patch.json ECO1_OUT=$(ECO1_TRIAL)/placed.odb ECO1_REPORTS=$(ECO1_TRIAL) \
+	  $(ECO1_APPLY_ENV) \
 	  openroad -no_init -no_splash -exit flow/eco1/apply.tcl > $(ECO1_TRIAL)/apply.log 2>&1
 	ECO1_PLACED=$(ECO1_TRIAL)/placed.odb ECO1_OUT=$(ECO1_TRIAL)/routed.odb \
 	  ECO1_REPORTS=$(ECO1_TRIAL) ECO1_THREADS=$(ECO1_THREADS) ECO1_LOG=$(ECO1_TRIAL)/route.log \

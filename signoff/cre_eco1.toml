@@ -20,6 +20,30 @@ start = "build/flow/results/asap7/cre/eco/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline"]
 reason = "release 1.1 is a functional ECO on release 1.0's final database, handed to the top as 1.0's abstract"
 
+# The ECO's own bounds, from the change's cone (ECO 1 record, Sign-off goals). A run that rerouted
+# or replaced most of the block (66,968 nets, 71,105 placed cells) fails them.
+# No released cell moves: the ECO's placers hold every released instance FIRM.
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+# The patch adds 3,545 cells (3,419 gates, 126 scan flops); the repair before routing may add up
+# to one buffer for every five of them (the run of the record added 350).
+[[goal]]
+figure = "cells_added"
+max = 4300
+
+# Only the patch's 2,809 dead cells go; the repair stops on the removal of any released cell.
+[[goal]]
+figure = "cells_removed"
+max = 2809
+
+# The 6,238 nets that gain, lose or change a pin, and the neighbours that the detailed router
+# rips up beside them: at most twice the changed nets, under a fifth of the block's nets.
+[[goal]]
+figure = "nets_rerouted"
+max = 12500
+
 # MODES
 [[mode]]
 name = "func"

@@ -113,8 +113,10 @@ eco1::time_step "repair" {
   eco1::with_released_fixed $new_insts {
     detailed_placement
   }
-  check_placement
-  eco1::refill $fills $new_insts
+  # Fill goes back beside the new cells and the released cells resized in place (the first
+  # version left out the latter, and fill overlapped 38 grown cells: M1 spacing in the route).
+  eco1::refill $fills [concat $new_insts [lmap name $::eco1::resized_in_place { $block findInst $name }]]
+  check_placement -verbose
 }
 
 # ROUTING

@@ -11,6 +11,8 @@ namespace eval eco1 {
   variable slew_margin 20
   # Names of the patch's cells and of the repair's, filled in by the apply script
   variable new_names [dict create]
+  # Released cells that the repair resized in place: fill must not go back under their new width
+  variable resized_in_place {}
 }
 
 set_thread_count $::env(ECO1_THREADS)
@@ -264,6 +266,7 @@ proc eco1::repair { sdc touched_var } {
         }
       }
       if { $fits } {
+        lappend ::eco1::resized_in_place $name
         incr kept
       } else {
         $inst swapMaster [eco1::master $old_master]

@@ -40,7 +40,7 @@ ECO1_THREADS ?= $(FLOW_ROUTE_CORES)
 # The patch needs NumPy and python-sat.
 ECO1_PYTHON  ?= python3
 
-.PHONY: eco1-patch eco1-patch-faults eco1-apply eco1-route eco1-finish eco1
+.PHONY: eco1-patch eco1-patch-faults eco1-apply eco1-route eco1-fill eco1-fill-check eco1-finish eco1
 
 # physchecks.mk, which names the liberty list, is read after this file.
 .SECONDEXPANSION:
@@ -72,6 +72,19 @@ eco1-route:
 	  ECO1_REPORTS=$(ECO1_REPORTS) ECO1_THREADS=$(ECO1_THREADS) ECO1_LOG=$(ECO1_LOGS)/6_0_route.log \
 	  openroad -no_init -no_splash -exit flow/eco1/route.tcl > $(ECO1_LOGS)/6_0_route.log 2>&1; \
 	  status=$$?; grep '^ECO1\|ERROR' $(ECO1_LOGS)/6_0_route.log; exit $$status
+	$(MAKE) --no-print-directory eco1-fill
+
+# Fill in every empty site of the routed ECO (the removed cells' holes among them)
+eco1-fill:
+	ECO1_IN=$(ECO1_RESULTS)/6_1_fill.odb ECO1_OUT=$(ECO1_RESULTS)/6_1_fill.odb ECO1_THREADS=$(ECO1_THREADS) \
+	  openroad -no_init -no_splash -exit flow/eco1/fill.tcl > $(ECO1_LOGS)/6_0_fill.log 2>&1; \
+	  status=$$?; grep '^ECO1\|ERROR' $(ECO1_LOGS)/6_0_fill.log; exit $$status
+
+# On release 1.0's final database, whose rows are full, the fill step must find no gap.
+eco1-fill-check:
+	ECO1_IN=$(ECO1_START) ECO1_OUT=$(ECO1_DIR)/fill-check.odb ECO1_THREADS=$(ECO1_THREADS) ECO1_FILL_EXPECT_NONE=1 \
+	  openroad -no_init -no_splash -exit flow/eco1/fill.tcl > $(ECO1_DIR)/fill-check.log 2>&1; \
+	  status=$$?; grep '^ECO1\|ERROR' $(ECO1_DIR)/fill-check.log; rm -f $(ECO1_DIR)/fill-check.odb; exit $$status
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO1_RESULTS)/6_1_fill.sdc
 	cp $(ECO_RESULTS)/5_route.sdc $(ECO1_RESULTS)/5_route.sdc
 

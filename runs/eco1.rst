@@ -80,77 +80,127 @@ Placement
 ---------
 
 ``flow/eco1/apply.tcl`` applies the patch to the database of 1.0's ECO stage (``eco/6_final.odb``).
-Every fill cell is taken out and every 1.0 instance set FIRM, the new cells start at the mean of the cells they share nets with, and the detailed placer legalizes them into free sites (16 s).
-Fill that overlaps no new cell goes back with its own name and place; the gaps beside new cells get new fill.
+Every fill cell is taken out and every 1.0 instance set FIRM.
+Each new cell starts at the mean of the cells it shares nets with; the global placer then spreads the new cells to the released flow's placement density (0.62) around the fixed cells, and the detailed placer legalizes them (20 s together).
+The first placement of this ECO legalized the seeds directly: the new cells then filled one packed cluster west of the pin table logic, with 5 um bins at 100% of their area, and the detailed router could not route it (below). Spread, the fullest 5 um bin holds 65%.
+
 The new flops become SDFHx1 scan flops. Each takes the clock leaf and scan-enable net of the nearest 1.0 flop on the ungated ``clk_core`` tree, at most four to a leaf, and never a leaf of the ``u_lookup_intake.s0_data`` port registers (which stood 56.2 to 59.4 ps after the clock's mean on the flow's extraction, against 58.8).
 They join the eight ``clk_core`` chains, 15 or 16 to a chain, spliced in after each chain's ungated flop nearest to them, so that the chains stay within one flop of each other (941 or 942 flops, against 925 or 926 in 1.0).
+
+Then the resizer repairs the change before routing, on placement parasitics at SS and FF, with the released flow's margins before routing (setup 20 ps, hold 15 ps, slew 20%).
+Its reach is the change: every net without a pin of a new cell is dont-touch, released buffers stay, and it makes no pin swaps or gate clones (they would move released pins onto other nets).
+A released cell that it resizes keeps its origin where the new master fits beside its released neighbours; otherwise the cell gets its old master back.
+Its buffers join the new cells, the detailed placer legalizes them with every 1.0 instance FIRM again, and fill goes back: with its own name and place where it overlaps no new cell, new fill in the gaps beside new cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Placement and repair (run of ``make signoff-eco1`` below)
+     - Figure
+   * - 1.0 instances moved
+     - 0 (all FIRM; ``check_placement`` passes after the fill)
+   * - time (placement, clock and scan, repair)
+     - 17 s, 1 s, 123 s
+   * - timing on placement parasitics at SS, before and after the repair
+     - setup -433.9 to +16.4 ps; hold -20.2 ps before and after (an SRAM write-data pin of ``g_estimator[3]`` on an unchanged net, which the repair may not touch)
+   * - repair: buffers for slew and capacitance, for setup, for hold
+     - 238 in 81 nets, 37, 75 (350 cells)
+   * - released cells resized by the repair
+     - 38 in place (of 121 upsized cells and 114 threshold swaps over new and released cells together); 17 given their old master back for want of room; 407 released cells with a changed master or pin and their nets routed again
+   * - fill removed under new cells, new fill beside them
+     - 3,457 of 90,297; 3,851
+   * - clock leaves that take new flops
+     - 33
+   * - nets whose wires are taken out (a pin added, removed or changed)
+     - 6,238
+
+.. image:: ../doc/images/eco1_placed.png
+
+*The placed ECO (``make eco1-picture`` on the placed database of the run below): 1.0's cells grey, the patch's gates red, its flops blue, macros outlined; the repair's buffers are not marked. Most new cells stand west of 1.0's pin table logic, spread to the placement density, and the rest near the selectors' write ports that they drive.*
+
+Routing
+-------
+
+The changed nets lose their wires; every other wire is left for the detailed router.
+The global router (10% layer reserve; the flow's 25% overflowed on the first, packed placement) routes only the nets without wires, and the detailed router runs at 14 threads with every other wire in place.
+Where it stops on a pin of an untouched net that has no access point (DRT-1231; ``u_timer_tree.g_slot[40].due_q$_DFF_P_/SE`` on every attempt so far), that net loses its wire too and the route starts again; ``net11384`` is routed again from the start.
+What was tried, in order:
 
 .. list-table::
    :header-rows: 1
 
    * - Placement
-     - Figure
-   * - 1.0 instances moved
-     - 0 (all FIRM; ``check_placement`` passes on the placed database)
-   * - fill cells removed under new cells, new fill beside them
-     - 3,034, 1,623
-   * - clock leaves that take new flops
-     - 33
-   * - legalized wire length (half perimeter) against 1.0
-     - +4%
+     - Attempt
+     - Time
+     - Result
+   * - packed (seeds legalized directly)
+     - ``global_route -start_incremental`` and ``-end_incremental`` in the session that made the edits
+     - 17 min, stopped
+     - still in FastRoute's maze stage; a session that reads a routed database has no global routes to start from
+   * - packed
+     - the same with the changed nets made dirty in a fresh session
+     - 0.1 s
+     - rerouted 0 nets: the router knew none of them
+   * - packed
+     - plain ``global_route``, the flow's 25% layer reserve
+     - 10 min
+     - 169 edges overflow after 30 iterations
+   * - packed
+     - plain ``global_route``, 10% reserve, then ``detailed_route``
+     - 9 min
+     - stopped with DRT-1231 on ``u_timer_tree.g_slot[40].due_q$_DFF_P_/SE``, a pin of an untouched net
+   * - packed
+     - the same with that pin's net routed again
+     - 88 min, stopped
+     - 55,114 violations after iteration 0, 39,108 after 1, 35,156 after 2, 34,334 at 70% of 3; 27.5 GB
+   * - spread, no repair
+     - global route (7 s, no overflow, 80,696 um of guides) and detailed route
+     - 49 min
+     - 14,710 violations after iteration 0, 4,188 after 1, then 3,422, 649, 129, 75, 16, 15, 2 and 0; 5,769 nets with new wires. Extraction then read setup -556.0 ps at SS (1,536 endpoints; 787 in the estimators and 599 in the victim selectors, released paths slowed by the new loads on released nets), and the released ECO stage's threshold swaps left -371.6 ps: hence the repair before routing (Placement)
+   * - spread and repaired; fill back under 38 grown cells (fault)
+     - the same
+     - 80 min, stopped
+     - 16,503, 4,088, 3,153, 593, 305, 216, 195, 184, 113, 113, 50, 43, 10, then 2 or 3 for six iterations: M1 spacing and a short where restored fill overlapped released cells that the repair had resized in place. ``check_placement`` on that placement fails (DPL-0033, the overlaps listed); the fill now goes back clear of them, and the placement is checked after the fill
+   * - spread and repaired, fill clear of the grown cells
+     - the same (``make signoff-eco1`` below)
+     - 73 min (global route 7 s, 116,695 um of guides; detailed route 4,369 s, 31.2 GB at its peak)
+     - 16,497, 3,999, 3,151, 607, 249, 177, 141, 108, 107, 105, 100, 44, 3, 3, 0: routed clean. Against 1.0's database: 3,895 cells added (the patch's 3,545 and the repair's 350), 2,809 removed, 0 moved, 38 resized, 3,851 fill cells added and 3,457 removed; 2,778 of 1.0's nets have new wires, and 3,895 nets are new
 
-.. image:: ../doc/images/eco1_placed.png
+Detailed routing takes the whole die through its first iteration however small the change: the one-buffer trial below and 1.0's own route both spend most of an hour on this block.
 
-*The placed ECO (``make eco1-picture`` on the placed database of this run): 1.0's cells grey, new gates red, new flops blue, macros outlined. Most new cells stand in one packed cluster west of 1.0's pin table logic, and the rest near the selectors' write ports that they drive.*
+Timing after the route
+----------------------
 
-Routing: not closed
--------------------
-
-The changed nets, 5,003 of them, lose their wires; every other wire is left for the detailed router.
-What was tried, in order, each on this placement:
+``make eco1-finish`` extracts the routed ECO (the flow's final report), runs 1.0's ECO stage on it (threshold swaps by slack with 5 ps of setup and 2 ps of hold margin, the only repair that needs no new route), and writes the final database, netlist, SPEF and GDS.
 
 .. list-table::
    :header-rows: 1
 
-   * - Attempt
-     - Time
-     - Result
-   * - ``global_route -start_incremental`` and ``-end_incremental`` in the session that made the edits
-     - 17 min, stopped
-     - still in FastRoute's maze stage; a session that reads a routed database has no global routes to start from
-   * - the same with the changed nets made dirty in a fresh session
-     - 0.1 s
-     - rerouted 0 nets: the router knew none of them
-   * - plain ``global_route``, the flow's 25% layer reserve
-     - 10 min
-     - it routes only the 5,003 nets without wires; 169 edges overflow after 30 iterations, and the router asks for 11%
-   * - plain ``global_route``, 10% reserve
-     - 20 s
-     - no overflow, 139,222 um of guides (28 um a net, against 8.6 in 1.0)
-   * - ``detailed_route``, 14 threads, with that guide
-     - 9 min
-     - stopped with DRT-1231 on ``u_timer_tree.g_slot[40].due_q$_DFF_P_/SE``, a pin of an untouched net, as the one-buffer trial did
-   * - the same with that pin's net (``net11384``) routed again
-     - 88 min, stopped
-     - violations 55,114 after iteration 0, 39,108 after 1, 35,156 after 2, and 34,334 at 70% of iteration 3 (1.0's own route went from 27,166 to 4,478 in its first iteration); 27.5 GB at its peak
+   * - Extracted, both corners in one session (``6_0_eco.log``)
+     - Setup (SS)
+     - Hold
+     - TNS
+   * - spread, no repair, before and after 1.0's ECO stage (2,357 swaps)
+     - -556.0, -371.6 ps
+     - -11.5, -6.2 ps
+     - -241.5, -26.0 ns
+   * - spread and repaired, before and after 1.0's ECO stage (312 to LVT, 2 back)
+     - -213.7, -155.3 ps
+     - -5.5, -5.5 ps
+     - -9.1, -3.3 ns
 
-The detailed router keeps the wires of routed nets for its first iterations, so the new pins in the packed cluster, under 1.0's wires, could not be reached without violations, and the later iterations rip up far more than the changed nets.
-No routed ECO database exists, so nothing after routing has run: extraction, the 1.0 ECO stage's repair, the 1.1 views and ``signoff run signoff/cre_eco1.toml``.
-Release 1.1 is not signed off, and ``port_skew`` before and after, ``nets_rerouted`` and the timing at SS and FF after the change are not measured.
+After the ECO stage 52 endpoints miss setup, all of them write candidates of ``pin_table`` (21 ``candidate_set``, 9 ``candidate_value``, 7 ``candidate_way``, 7 ``candidate_index``, 5 ``candidate_older``, 3 ``candidate_valid``).
+The worst path starts at ``u_pin_table.fill_held`` and runs through released logic into the new age logic; 390 ps of it are three released cells whose nets gained new loads: ``_061518_`` (OR2x2, 31 loads, 38.2 fF, 250 ps slew), ``_061524_`` (AO21x1, 9 loads, 203 ps) and ``_061525_`` (INVx1, 14 loads, 205 ps).
+On placement parasitics the repair read +16.4 ps on these paths, so the estimate missed the routed wires of the changed nets by about 170 ps; within Liberty's slew limit, the repair did not buffer those nets for slew.
+With 1.0's database unchanged, the same estimate read +6.9 ps where sign-off reads +12.8 ps (the trial below), which suggests that the miss lies in the changed nets' routes (long, detoured wires to the spread cells) more than in the estimate as such; this was reasoned from the two figures, not measured net by net.
+
+The cause for the next round: the repair must see routed parasitics on the changed nets. That is a repair round on the routed, extracted ECO (buffers and sizes on the failing candidate paths, with the released cells in place), followed by a route of only the nets it changes, as the flow manual's ECO notes describe; or a larger setup margin on the changed nets before routing, to be judged against this run's 170 ps.
 
 One-buffer trial
-~~~~~~~~~~~~~~~~
+----------------
 
-``make eco1-trial`` puts one buffer in front of ``u_pin_table.candidate_valid[0]``'s D pin through the same stages.
-Its first run (before fill went back by name) placed the buffer in 5 s and stopped in the detailed router after 12 minutes with DRT-1231 on the same pin; it has not run since the fill and global-route changes, so the stages' time on a change of one cell is not known.
-
-Next steps
-~~~~~~~~~~
-
-- Spread the new cells (padding in the legalizer, or a target density for the seed positions), so that no cluster is packed.
-- Free the router in the ECO's region: destroy the wires of every net with a pin in a window around the new cells, not only the changed nets, and count them under ``nets_rerouted``.
-- Or hold the other wires exactly, as the flow manual's ECO notes describe: route the changed nets in a scratch session from the DEF in which every other net is special, and splice their wiring back.
-- Run the one-buffer trial to the end first, and time it.
+``make eco1-trial`` puts one buffer in front of ``u_pin_table.candidate_valid[0]``'s D pin through the same stages (6 threads, beside the sign-off run).
+TRIAL_RESULT
 
 Release 1.0 rebuilt
 -------------------

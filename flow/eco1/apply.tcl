@@ -91,8 +91,11 @@ eco1::time_step "clock and scan" {
   foreach name [eco1::join_clock $new_flops] {
     dict set touched $name 1
   }
-  foreach name [eco1::stitch $new_flops $::env(ECO1_REPORTS)/scan_chains.txt] {
-    dict set touched $name 1
+  # A patch without flops (the one-buffer trial) leaves the chains as they are.
+  if { [llength $new_flops] > 0 } {
+    foreach name [eco1::stitch $new_flops $::env(ECO1_REPORTS)/scan_chains.txt] {
+      dict set touched $name 1
+    }
   }
 }
 eco1::global_connect

@@ -291,7 +291,7 @@ proc eco1::repair { sdc touched_var } {
       utl::error FLW 946 "The repair removed released cell $name"
     }
   }
-  puts "ECO1 repair: [llength $added] cells added; released cells changed: $rewired,\
+  puts "ECO1 repair: [llength $added] cells added; released cells with nets to reroute: $rewired;\
     $kept resized in place, $reverted given their old master back for want of room"
   return $added
 }
@@ -310,6 +310,70 @@ proc eco1::report_timing { tag } {
   puts "ECO1 $tag: setup [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps,\
     hold [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps"
   report_tns -digits 1
+}
+
+# Fills every empty site of every row, widest fill cell first, and returns the number of gaps.
+proc eco1::fill_gaps { } {
+  variable fill_pattern
+  set block [ord::get_db_block]
+  set masters {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      if { [regexp $fill_pattern [$master getName]] && [string match *_R [$master getName]] } {
+        lappend masters [list $master [$master getWidth]]
+      }
+    }
+  }
+  set masters [lsort -integer -decreasing -index 1 $masters]
+  set rows [dict create]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    dict set rows [$box yMin] [list [$box xMin] [$box xMax] [$box yMax] [$row getOrient]]
+  }
+  set taken [dict create]
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    dict for {y row} $rows {
+      if { $y >= [$box yMin] && $y < [$box yMax] } {
+        dict lappend taken $y [list [$box xMin] [$box xMax]]
+      }
+    }
+  }
+  set gaps 0
+  set added 0
+  dict for {y row} $rows {
+    lassign $row x0 x1 y1 orient
+    set spans [lsort -integer -index 0 [expr { [dict exists $taken $y] ? [dict get $taken $y] : {} }]]
+    lappend spans [list $x1 $x1]
+    set start $x0
+    foreach span $spans {
+      set gap_end [expr { min([lindex $span 0], $x1) }]
+      if { $start < $gap_end } {
+        incr gaps
+      }
+      while { $start < $gap_end } {
+        set chosen {}
+        foreach entry $masters {
+          if { $start + [lindex $entry 1] <= $gap_end } {
+            set chosen $entry
+            break
+          }
+        }
+        if { $chosen eq {} } {
+          utl::error FLW 948 "No fill cell fits a gap of [expr { $gap_end - $start }] at $start $y"
+        }
+        set inst [odb::dbInst_create $block [lindex $chosen 0] "ECO1_GAP_FILL_$added"]
+        $inst setOrient $orient
+        $inst setLocation $start $y
+        $inst setPlacementStatus PLACED
+        incr added
+        set start [expr { $start + [lindex $chosen 1] }]
+      }
+      set start [expr { max($start, [lindex $span 1]) }]
+    }
+  }
+  puts "ECO1 fill: $gaps empty gaps in the rows, $added fill cells put in them"
+  return $gaps
 }
 
 # FILL

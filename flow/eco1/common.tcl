@@ -325,15 +325,22 @@ proc eco1::fill_gaps { } {
     }
   }
   set masters [lsort -integer -decreasing -index 1 $masters]
-  set rows [dict create]
+  # Rows between macros are several rows at one height, so each row is taken on its own.
+  set rows {}
+  set heights [dict create]
   foreach row [$block getRows] {
     set box [$row getBBox]
-    dict set rows [$box yMin] [list [$box xMin] [$box xMax] [$box yMax] [$row getOrient]]
+    lappend rows [list [$box yMin] [$box xMin] [$box xMax] [$row getOrient]]
+    dict set heights [$box yMin] 1
   }
   set taken [dict create]
   foreach inst [$block getInsts] {
     set box [$inst getBBox]
-    dict for {y row} $rows {
+    if { [dict exists $heights [$box yMin]] && [$box getDY] <= 270 } {
+      dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
+      continue
+    }
+    dict for {y -} $heights {
       if { $y >= [$box yMin] && $y < [$box yMax] } {
         dict lappend taken $y [list [$box xMin] [$box xMax]]
       }
@@ -341,9 +348,16 @@ proc eco1::fill_gaps { } {
   }
   set gaps 0
   set added 0
-  dict for {y row} $rows {
-    lassign $row x0 x1 y1 orient
-    set spans [lsort -integer -index 0 [expr { [dict exists $taken $y] ? [dict get $taken $y] : {} }]]
+  set serial 0
+  foreach row $rows {
+    lassign $row y x0 x1 orient
+    set spans {}
+    foreach span [expr { [dict exists $taken $y] ? [dict get $taken $y] : {} }] {
+      if { [lindex $span 1] > $x0 && [lindex $span 0] < $x1 } {
+        lappend spans $span
+      }
+    }
+    set spans [lsort -integer -index 0 $spans]
     lappend spans [list $x1 $x1]
     set start $x0
     foreach span $spans {
@@ -362,7 +376,10 @@ proc eco1::fill_gaps { } {
         if { $chosen eq {} } {
           utl::error FLW 948 "No fill cell fits a gap of [expr { $gap_end - $start }] at $start $y"
         }
-        set inst [odb::dbInst_create $block [lindex $chosen 0] "ECO1_GAP_FILL_$added"]
+        while { [$block findInst "ECO1_GAP_FILL_$serial"] ne "NULL" } {
+          incr serial
+        }
+        set inst [odb::dbInst_create $block [lindex $chosen 0] "ECO1_GAP_FILL_$serial"]
         $inst setOrient $orient
         $inst setLocation $start $y
         $inst setPlacementStatus PLACED

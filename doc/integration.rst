@@ -188,5 +188,6 @@ No victim changes, because every lookup merges its set's waiting clears. What ch
 It is built as an ECO on release 1.0's layout, so its pins, pin order and outline are 1.0's, and its LEF abstract is to equal ``views/cre.lef``; the Liberty models, netlists, SPEF, hand-off SDC and GDS are to be rebuilt.
 1.0 has no spare cells, so the ECO adds and removes cells and needs a full mask set. A later metal-only change needs spare cells placed in a base-layer release first.
 
-Release 1.1 is not delivered: its layout is not routed (run record *ECO 1: oldest-first fill clears*), and no 1.1 view exists. The top stays on release 1.0's views.
+Release 1.1 is not delivered. Its layout is routed and its views are built (the LEF abstract equal to 1.0's byte for byte, Liberty models in ``views/1.1/``), but it misses setup at SS by 155.3 ps on 52 write-candidate registers inside ``pin_table`` and hold at FF by 5.5 ps on one SRAM write-data pin of estimator 3 (run record *ECO 1: oldest-first fill clears*, Timing after the route).
+The top stays on release 1.0's views until 1.1 is signed off.
 

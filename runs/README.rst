@@ -128,7 +128,7 @@ Cells are standard-cell instances, macros aside.
      - 8,684 cells (sign-off)
      - 62,118 (synthesis), 71,105 placed instances at global route
      - :doc:`third-pass`
-   * - eco1, release 1.1 (ECO on 1.0's ``eco/6_final.odb``)
+   * - eco1, release 1.1, packed placement (ECO on 1.0's ``eco/6_final.odb``)
      - ``cc791b2`` (patches of ``eco/``, stages of ``flow/eco1/``)
      - placement of the patch; global route of its 5,003 nets (no overflow at a 10% reserve); detailed route stopped in its fourth iteration
      - 
@@ -138,4 +138,26 @@ Cells are standard-cell instances, macros aside.
      - 34,334 at 70% of iteration 3 (55,114 after iteration 0), stopped after 88 min
      - 
      - 62,639 (synthesis of the patched copy); +3,419 gates and 126 flops, -2,809 cells against 1.0's 71,105
+     - :doc:`eco1`
+   * - eco1, spread placement, no repair
+     - ``e082a81``
+     - detailed route (49 min), extraction, 1.0's ECO stage
+     - -556.0; -371.6 after the ECO stage
+     - -241.5; -26.0
+     - -11.5; -6.2
+     - 0
+     - 0
+     - 
+     - +3,545, -2,809
+     - :doc:`eco1`
+   * - eco1, spread and repaired (``make signoff-eco1``)
+     - ``bb128ec``; fill step ``8c86cb9``
+     - detailed route (73 min), fill, extraction, 1.0's ECO stage, views, sign-off
+     - -213.7; -155.3 after the ECO stage (sign-off -155.3)
+     - -9.1; -3.3
+     - -5.5 (FF)
+     - 0
+     - 0 after 15 iterations
+     - 8,849 (sign-off, before the fill fix)
+     - +3,895 (350 of them the repair's), -2,809
      - :doc:`eco1`

@@ -166,6 +166,15 @@ What was tried, in order:
      - 73 min (global route 7 s, 116,695 um of guides; detailed route 4,369 s, 31.2 GB at its peak)
      - 16,497, 3,999, 3,151, 607, 249, 177, 141, 108, 107, 105, 100, 44, 3, 3, 0: routed clean. Against 1.0's database: 3,895 cells added (the patch's 3,545 and the repair's 350), 2,809 removed, 0 moved, 38 resized, 3,851 fill cells added and 3,457 removed; 2,778 of 1.0's nets have new wires, and 3,895 nets are new
 
+Fill after the route
+~~~~~~~~~~~~~~~~~~~~
+
+The first sign-off run on this route (``make signoff-eco1``, then stopped for the fix below) failed LVS on 128 n-wells that reach no tap and DRC on 396 well-width markers (FIN.W.2 and WELL.W.1, 88 of 440 windows drawn): the patch's 2,809 removed cells left holes where no new cell landed, and the placement put fill back only where fill had been.
+``flow/eco1/fill.tcl`` (``make eco1-fill``, now the end of ``eco1-route``) fills every empty site of every row after the detailed route, as the flow's own fill stage does: 1,433 gaps, 2,199 fill cells, in 1 minute, with ``check_placement`` after it.
+On 1.0's final database, whose rows are full, it finds no gap (``make eco1-fill-check``, which fails if it fills any).
+The same run passed frozen (ports, pins, pin order, outline), the goals (cells moved 0, added, removed and nets rerouted within their bounds), equivalence, the gate-level bench, rtl, mutants, routing (but for the stale pending row), power, IR drop, clocks, electrical, corners and parasitics; setup and hold missed as below.
+Extraction, 1.0's ECO stage, the views and the sign-off run were then run again from the filled database.
+
 Detailed routing takes the whole die through its first iteration however small the change: the one-buffer trial below and 1.0's own route both spend most of an hour on this block.
 
 Timing after the route
@@ -196,11 +205,52 @@ With 1.0's database unchanged, the same estimate read +6.9 ps where sign-off rea
 
 The cause for the next round: the repair must see routed parasitics on the changed nets. That is a repair round on the routed, extracted ECO (buffers and sizes on the failing candidate paths, with the released cells in place), followed by a route of only the nets it changes, as the flow manual's ECO notes describe; or a larger setup margin on the changed nets before routing, to be judged against this run's 170 ps.
 
+Sign-off
+--------
+
+The goals of ``[frozen]`` in ``signoff/cre_eco1.toml`` come from the change's cone, so that a run that rerouted or replaced most of the block (66,968 nets, 71,105 placed cells) fails them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Bound
+     - Derivation
+   * - ``cells_moved``
+     - 0
+     - every released instance is FIRM in both placer runs of the ECO
+   * - ``cells_added``
+     - 4,300
+     - the patch's 3,545 cells and up to one repair buffer for every five of them (this run: 3,895)
+   * - ``cells_removed``
+     - 2,809
+     - the patch's dead cells; the repair stops with an error if it removes a released cell (this run: 2,809)
+   * - ``nets_rerouted``
+     - 12,500
+     - twice the 6,238 nets whose pins change, for the neighbours that the detailed router rips up beside them; under a fifth of the block's nets
+
+Runs of ``signoff run signoff/cre_eco1.toml -j 8 --record`` on this ECO, in order:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - Result
+   * - routed, before the fill step (run of ``make signoff-eco1`` at ``bb128ec``; stopped after 17 minutes, with goals, faults and mutants done, for the fix)
+     - failed: slack (setup -155.3 ps at SS, hold -5.5 ps at FF in both modes), LVS (128 n-wells without a tap), DRC (FIN.W.2 and WELL.W.1, 396 markers in 88 of 440 windows), routing (only the stale pending row); passed: goals (7 of 7), frozen, equiv, rtl, gatesim, mutants, bench, coverage, power (65.38 mW), IR, clocks, electrical, corners, parasitics, structure, design, size, grid, macros, sdc, constrained, exceptions, faults
+   * - first fill (1,433 gaps; ``dfa185c``), stopped after 15 minutes
+     - LVS: 20 n-wells still without a tap, between the macros on the north edge, where several rows share one height and the fill step had taken only the last of them; rebuilt (LEF and 1.1 Liberty), routing, equiv, gatesim, IR, power and the rest that had run passed
+   * - second fill (573 more gaps; ``8c86cb9``)
+     - RUN3
+
+
 One-buffer trial
 ----------------
 
 ``make eco1-trial`` puts one buffer in front of ``u_pin_table.candidate_valid[0]``'s D pin through the same stages (6 threads, beside the sign-off run).
-TRIAL_RESULT
+Its first run (before the spread placement and the fill fixes) stopped in the detailed router after 12 minutes with DRT-1231 on the same untouched pin.
+Its second run (6 threads, beside the sign-off runs, started 19:37 at ``3202a08`` with the stitch step skipped for a patch without flops) placed and repaired in 46 s (2 nets changed), routed globally in 3.5 s, and then took the detailed router through the whole die: 686 violations after iteration 0 and 668 after iteration 1, about an hour in. With two nets changed, most of these markers must lie in 1.0's own wires as the router reads them back (1.0's own route ended with none); the markers were not read one by one. So on this block even a one-cell ECO costs a detailed route of the whole die. TRIAL_END
+
 
 Release 1.0 rebuilt
 -------------------

@@ -14,11 +14,12 @@ The views committed under `views/` and the README, records and path excerpts cam
 A rebuild of 1.0's stages from a clean checkout of `ceb8204` (synthesis to the ECO stage, not the views, sign-off run or own checks) held the release run's content in every stage database, the final one included (`make release-1.0-check`, content digests in `runs/release-1.0.digest`; the files' bytes differ in the order of internal lists).
 The run record *Third pass: closure by cause* (under `runs/`) holds the run and every attempt that decided something, and `runs/signoff.csv` holds its figures.
 
-**Release 1.1 (ECO 1, oldest-first fill clears): not signed off.** The change is specified, reviewed, patched and tested, but its layout is not routed.
-The RTL, testbench and model changes are patches in `eco/`; the bench's clear-order run fails on 1.0's RTL and passes on 1.1's, and `signoff run signoff/cre_eco1.toml --only lock,design,bench,coverage` passes on the patched copy.
-The netlist patch from 1.0's final database is proved against the 1.1 synthesis (2,809 cells out, 3,419 gates and 126 scan flops in, every reused net proved by SAT), and it is placed with no 1.0 cell moved.
-The incremental detailed route of its 5,003 changed nets did not converge (34,334 violations in its fourth iteration after 88 minutes, stopped), so extraction, repair, the 1.1 views and the `cre_eco1` sign-off run have not run.
-The record *ECO 1: oldest-first fill clears* (under `runs/`) holds every attempt and the next steps.
+**Release 1.1 (ECO 1, oldest-first fill clears): not signed off.** The change is specified, reviewed, patched, tested, placed, routed and extracted, and its views are built, but it misses setup.
+The RTL, testbench and model changes are patches in `eco/`; the bench's clear-order run fails on 1.0's RTL and passes on 1.1's.
+The netlist patch from 1.0's final database is proved against the 1.1 synthesis (2,809 cells out, 3,419 gates and 126 scan flops in, every reused net proved by SAT). Its cells are spread by the global placer around 1.0's fixed cells, repaired on placement parasitics (350 buffers), routed with every other wire in place (73 minutes to 0 violations) and filled; no 1.0 cell moved, and the LEF abstract equals 1.0's.
+On extracted parasitics, after 1.0's ECO stage, 52 write-candidate registers of `pin_table` miss setup at SS by up to 155.3 ps, and one SRAM write-data pin misses hold at FF by 5.5 ps: the repair before routing read +16.4 ps on placement parasitics, and the changed nets' routes took about 170 ps more. `signoff/pending` holds `cre_eco1:slack` with that cause; the next step is a repair round on the routed, extracted ECO.
+The figures come from `make signoff-eco1` at commit `bb128ec`, in a build folder that carried 1.0's databases (each proved equal in content to the release run's by `make release-1.0-check` at its start): synthesis, patch, placement, route, extraction and views. Its sign-off run failed LVS on n-wells cut off by the removed cells' holes; a fill step after the route was added (`dfa185c`, `8c86cb9`) and run on that routed database, and extraction, views, the sign-off run and the own checks were then run again from it. The sign-off run of the filled database was still running at this commit.
+The record *ECO 1: oldest-first fill clears* (under `runs/`) holds every attempt, the cause of the setup miss and the next steps.
 
 ## Targets and results
 
@@ -59,8 +60,12 @@ Release 1.1, on the ECO's patched copy (commit of this README):
 | Mutants of the patched copy | 85% all, 70% control | 28 of 30 (93.3%), 19 of 20 (95%); survivor 23 in the new age logic is a listed miss (*ECO 1* record) | `signoff run signoff/cre_eco1.toml --only bench,mutants`, and CI |
 | Pipeline model | no error; 1.0 rules give the counterexample | 9 runs pass, 12 variants end as listed, `lowest_entry_first` and `fixed_bank_order` in the passed-over property | `make -C build/eco1/src/formal model model-variants` (4 threads) |
 | Netlist patch | equal to the 1.1 synthesis | every endpoint equal on a last draw of 4,096 patterns; 730 endpoints near the change and 1,814 reused nets proved by SAT | `make eco1-patch` |
-| 1.0 cells moved | none | 0 after placement | `flow/eco1/apply.tcl` |
-| Routing, timing, layout, sign-off of `cre_eco1` | SIGNOFF PASS | not run: the detailed route did not converge | *ECO 1* record |
+| 1.0 cells moved | none | 0; 38 resized in place by the repair before routing; 3,895 cells added (the patch's 3,545, the repair's 350), 2,809 removed | `make signoff-eco1` stages, `6_0_apply.log` and `6_0_route.log` |
+| Routing | no violation | 0 after 15 iterations of the detailed route (73 min, 14 threads, 31.2 GB), 2,778 of 1.0's nets and 3,895 new nets wired | same, `6_0_route.log` |
+| Setup, extracted, after 1.0's ECO stage | 0 or better | -155.3 ps at SS, 52 endpoints, all `pin_table` write candidates (TNS -3.31 ns); -213.7 ps before the stage's 312 threshold swaps | same, `6_0_eco.log`; sign-off `slack` of the first filled run |
+| Hold, extracted | 0 or better | -5.5 ps at FF on `g_estimator[3]`'s SRAM `wd_in[10]` (6 endpoints, -0.011 ns in all) | same |
+| LEF abstract | equal to 1.0's | equal byte for byte | `cmp views/cre.lef build/eco1/views/cre.lef`, sign-off `rebuilt` |
+| Sign-off of `cre_eco1` | SIGNOFF PASS | not signed off: `slack` open (pending row `cre_eco1:slack`); the run of the filled database was still running at this commit, see the record | *ECO 1* record, Sign-off |
 
 The synthesized size is well above the planned 41,000 cells, because the timer tree alone takes about 20,000 cells at 48 slots. The slot count is at the lowest value the requirements allow.
 
@@ -113,7 +118,8 @@ The project needs the installed ASAP7 kit and OpenROAD flow scripts (`$FLOW_HOME
 | `make signoff-own-faults` | each own check, and each view check, on a bad input, which must fail for its own reason |
 | `make count-by-kind` | placed instances of each database by the flow step that made them |
 | `make eco1-copy`, `make eco1-synth` | the patched copy of 1.1 and its synthesis with 1.0's settings |
-| `make eco1-patch`, `eco1-apply`, `eco1-route`, `eco1-finish`, `make eco1` | the netlist patch, its placement with the clock and scan joined, its routing, extraction and the 1.0 ECO stage's repair; `eco1` runs them all |
+| `make eco1-patch`, `eco1-apply`, `eco1-route`, `eco1-finish`, `make eco1` | the netlist patch; its placement with the clock and scan joined and the repair before routing; its routing and fill (`eco1-fill`); extraction and the 1.0 ECO stage's repair; `eco1` runs them all |
+| `make eco1-fill-check` | the fill step on 1.0's final database, whose rows are full: it must find no gap |
 | `make eco1-views`, `make signoff-eco1` | the 1.1 views; the whole pass of 1.1 (1.0's database, checked or rebuilt, then the ECO, views, `signoff run signoff/cre_eco1.toml` and the own checks on its results) |
 | `make release-1.0-check` | the content digest of each of 1.0's stage databases against the release run's |
 | `make eco1-bench-1.0`, `make eco1-trial`, `make eco1-picture` | the clear-order run on 1.0's RTL (must fail); one buffer through the ECO's stages; the placed ECO's picture |
@@ -131,9 +137,11 @@ The project needs the installed ASAP7 kit and OpenROAD flow scripts (`$FLOW_HOME
 - CI (`.ci/run` with an empty HOME, in a fresh clone) passed in 1,294 s at the release and in 1,586 s at commit `ef0ff75`, which adds the patched copy's lock, design, bench, coverage and mutants, against an aim of 20 minutes. It runs the flow through detailed placement, not global placement alone, because the floorplan check needs the legalized database. Its placed database equalled the release run's (the same sha1 in `3_5_place_dp.log`).
 - The equivalence proof that sets mutant 101 aside runs under a CPU-time limit. On a loaded machine it ended without a proof in two runs of `--only mutants`, which then counted the mutant as a survivor (control draw 19 of 20 either way).
 - With `scan_en` at 0, five chains end on flops without reset, so their `scan_out` is unknown after reset. The interface specification defines `scan_out` only in the shift mode; the four-state check watches it without counting it.
-- A waiting fill clear can be delayed by newer clears of its bank, because the free write cycle takes the lowest table entry (review table, case M3). Release 1.1 fixes it in its RTL patch, but its layout is not routed (above).
+- A waiting fill clear can be delayed by newer clears of its bank, because the free write cycle takes the lowest table entry (review table, case M3). Release 1.1 fixes it in its RTL patch, but its layout misses setup (above).
 - Mutant 23 of the patched copy (one entry's bank compare stuck at 1 in `older_in_bank`) survives the clear-order checks; the new check catches the same fault on every entry but not on one.
-- The ECO's incremental detailed route did not converge: most new cells stand in one packed cluster under 1.0's wires. The record lists the next attempts (spreading the new cells, freeing every net in the ECO's region, or routing the changed nets alone with every other net held as special wiring).
+- The ECO's candidate-register paths miss setup by 155.3 ps after routing, where the repair before routing read +16.4 ps on placement parasitics. The next step is a repair round on the routed, extracted ECO (buffers and sizes on the failing paths) and a route of the nets it changes, about an hour on this block (*ECO 1* record, Timing after the route). Hold misses 5.5 ps at FF on one SRAM write-data pin of estimator 3, whose net the ECO did not change; its cause has not been traced.
+- On this block any detailed route after an ECO covers the whole die, whatever the change: the one-buffer trial found 686 violations in its first iteration.
+- The ECO's placement picture does not mark the repair's buffers, whose names the flow's own repairs also use.
 - 1.0 has no spare cells, so any ECO, 1.1 included, changes the base layers and needs a full mask set. A later metal-only ECO needs spare cells placed in a base-layer release first.
 - The clock stage's far leaf copies and the review's C3, C4, C6 and C8 stay out, since the flow is locked for the ECO.
 - OpenROAD crashes in `set_load` when the SDC is read again after the tree (signal 11 in `delaysInvalidFromFanin`); the second reading skips drivers and loads (the first pass's run record).

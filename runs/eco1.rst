@@ -177,6 +177,10 @@ Extraction, 1.0's ECO stage, the views and the sign-off run were then run again 
 
 Detailed routing takes the whole die through its first iteration however small the change: the one-buffer trial below and 1.0's own route both spend most of an hour on this block.
 
+.. image:: ../doc/images/eco1_routed.png
+
+*The routed and filled ECO (``6_final.odb`` of the run above, drawn by ``make eco1-finish`` and scaled to 800 pixels with ImageMagick's ``convert``): the spread new cells show as the denser patch at the west edge of the north-west leg.*
+
 Timing after the route
 ----------------------
 
@@ -241,7 +245,7 @@ Runs of ``signoff run signoff/cre_eco1.toml -j 8 --record`` on this ECO, in orde
    * - first fill (1,433 gaps; ``dfa185c``), stopped after 15 minutes
      - LVS: 20 n-wells still without a tap, between the macros on the north edge, where several rows share one height and the fill step had taken only the last of them; rebuilt (LEF and 1.1 Liberty), routing, equiv, gatesim, IR, power and the rest that had run passed
    * - second fill (573 more gaps; ``8c86cb9``)
-     - RUN3
+     - running at the commit that added this row (results in the next commit, if any)
 
 
 One-buffer trial
@@ -249,7 +253,7 @@ One-buffer trial
 
 ``make eco1-trial`` puts one buffer in front of ``u_pin_table.candidate_valid[0]``'s D pin through the same stages (6 threads, beside the sign-off run).
 Its first run (before the spread placement and the fill fixes) stopped in the detailed router after 12 minutes with DRT-1231 on the same untouched pin.
-Its second run (6 threads, beside the sign-off runs, started 19:37 at ``3202a08`` with the stitch step skipped for a patch without flops) placed and repaired in 46 s (2 nets changed), routed globally in 3.5 s, and then took the detailed router through the whole die: 686 violations after iteration 0 and 668 after iteration 1, about an hour in. With two nets changed, most of these markers must lie in 1.0's own wires as the router reads them back (1.0's own route ended with none); the markers were not read one by one. So on this block even a one-cell ECO costs a detailed route of the whole die. TRIAL_END
+Its second run (6 threads, beside the sign-off runs, started 19:37 at ``3202a08`` with the stitch step skipped for a patch without flops) placed and repaired in 46 s (2 nets changed), routed globally in 3.5 s, and then took the detailed router through the whole die: 686 violations after iteration 0 and 668 after iteration 1, about an hour in. With two nets changed, most of these markers must lie in 1.0's own wires as the router reads them back (1.0's own route ended with none); the markers were not read one by one. So on this block even a one-cell ECO costs a detailed route of the whole die. The trial was still running at the commit that added this text.
 
 
 Release 1.0 rebuilt

@@ -161,7 +161,8 @@ ECO1_COUNT = $(shell $(PYTHON_EXE) -c 'import json; p = json.load(open("$(ECO1_P
 ECO1_OWN_VARIABLES = CELLS_FINAL=$(ECO1_RESULTS)/6_final.v CELLS_SYNTH=$(ECO1_SYNTH_RESULTS)/1_2_yosys.v \
   GATESIM_NETLIST=$(ECO1_RESULTS)/6_final.v GATESIM_CHAINS=$(ECO1_REPORTS)/scan_chains.txt \
   PHYS_VARIANT=$(ECO1_VARIANT) PHYS_PLACED_DB=$(ECO1_RESULTS)/6_final.odb \
-  PHYS_SIGNOFF_PARASITICS=build/signoff/cre_eco1/parasitics
+  PHYS_SIGNOFF_PARASITICS=build/signoff/cre_eco1/parasitics \
+  VIEWS_VARIANT=$(ECO1_VARIANT) VIEWS_DIR=$(ECO1_VIEWS)
 
 .PHONY: signoff-eco1 signoff-eco1-run signoff-eco1-own signoff-eco1-own-faults signoff-eco1-summary \
   release-1.0

@@ -245,15 +245,48 @@ Runs of ``signoff run signoff/cre_eco1.toml -j 8 --record`` on this ECO, in orde
    * - first fill (1,433 gaps; ``dfa185c``), stopped after 15 minutes
      - LVS: 20 n-wells still without a tap, between the macros on the north edge, where several rows share one height and the fill step had taken only the last of them; rebuilt (LEF and 1.1 Liberty), routing, equiv, gatesim, IR, power and the rest that had run passed
    * - second fill (573 more gaps; ``8c86cb9``)
-     - running at the commit that added this row (results in the next commit, if any)
+     - **SIGNOFF OPEN cre_eco1 (not signed off): 29 passed; open: slack; not applicable: lock, antenna, levels, record** (21:16, 20 minutes at 8 jobs). Setup -155.32 ps at SS (52 of 17,252 endpoints, -3.313 ns in all), hold -5.52 ps at FF in both modes (6 endpoints, SRAM ``wd_in`` of estimator 3); LVS 7 of 7 and DRC 3 of 3 pass; lock is N/A only because that build folder has no lock folder beside it (``signoff lock`` in the project passes)
 
+
+Figures of that run against release 1.0's sign-off (the release run's record):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.0
+     - 1.1 (ECO)
+   * - setup at SS, functional mode
+     - +12.8 ps
+     - -155.3 ps (``pin_table`` write candidates)
+   * - hold at FF
+     - +4.5 ps
+     - -5.5 ps (estimator 3's SRAM ``wd_in[10]``)
+   * - ``port_skew`` on ``clk_core`` at SS (limit 58.8 ps)
+     - 54.6 ps
+     - 53.5 ps, ``u_lookup_intake.s0_data[15]``, 0 of 303 port registers over (TT 43.0, FF 36.5 ps)
+   * - ``port_skew`` on ``clk_axi`` at SS (limit 117.6 ps)
+     - 20.1 ps
+     - 21.3 ps
+   * - power in the workload at TT
+     - 65.25 mW
+     - 65.38 mW
+   * - wire length
+     - 565,721 um
+     - 584,550 um
+   * - frozen: cells moved, added, removed, resized; nets rerouted (``--only frozen,goals -v``)
+     - 
+     - 0; 3,895; 2,809; 144; 9,407, each within its goal
+
+No port register's clock leaf took a new flop (the clock step keeps new flops off those leaves), and the latest ``clk_core`` port register stands 53.5 ps after the clock's mean, 1.1 ps less than in 1.0, so the ECO did not make them later.
 
 One-buffer trial
 ----------------
 
 ``make eco1-trial`` puts one buffer in front of ``u_pin_table.candidate_valid[0]``'s D pin through the same stages (6 threads, beside the sign-off run).
 Its first run (before the spread placement and the fill fixes) stopped in the detailed router after 12 minutes with DRT-1231 on the same untouched pin.
-Its second run (6 threads, beside the sign-off runs, started 19:37 at ``3202a08`` with the stitch step skipped for a patch without flops) placed and repaired in 46 s (2 nets changed), routed globally in 3.5 s, and then took the detailed router through the whole die: 686 violations after iteration 0 and 668 after iteration 1, about an hour in. With two nets changed, most of these markers must lie in 1.0's own wires as the router reads them back (1.0's own route ended with none); the markers were not read one by one. So on this block even a one-cell ECO costs a detailed route of the whole die. The trial was still running at the commit that added this text.
+Its second run (6 threads, beside the sign-off runs, started 19:37 at ``3202a08`` with the stitch step skipped for a patch without flops) placed and repaired in 46 s (2 nets changed, one released cell resized in place), routed globally in 3.5 s, and took the detailed router 4,556 s (76 minutes, 26.2 GB at its peak) through six iterations: 686, 668, 668, 13, 3 and 0 violations. Against 1.0's database it rerouted 379 of 1.0's nets for the one buffer.
+With two nets changed, most of the first iteration's markers must lie in 1.0's own wires as the router reads them back (1.0's own route ended with none); the markers were not read one by one. So on this block even a one-cell ECO costs a detailed route of the whole die, about as long as the real cone's (73 minutes at 14 threads), and rips up a few hundred neighbouring nets.
 
 
 Release 1.0 rebuilt

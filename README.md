@@ -140,7 +140,7 @@ The project needs the installed ASAP7 kit and OpenROAD flow scripts (`$FLOW_HOME
 - A waiting fill clear can be delayed by newer clears of its bank, because the free write cycle takes the lowest table entry (review table, case M3). Release 1.1 fixes it in its RTL patch, but its layout misses setup (above).
 - Mutant 23 of the patched copy (one entry's bank compare stuck at 1 in `older_in_bank`) survives the clear-order checks; the new check catches the same fault on every entry but not on one.
 - The ECO's candidate-register paths miss setup by 155.3 ps after routing, where the repair before routing read +16.4 ps on placement parasitics. The next step is a repair round on the routed, extracted ECO (buffers and sizes on the failing paths) and a route of the nets it changes, about an hour on this block (*ECO 1* record, Timing after the route). Hold misses 5.5 ps at FF on one SRAM write-data pin of estimator 3, whose net the ECO did not change; its cause has not been traced.
-- On this block any detailed route after an ECO covers the whole die, whatever the change: the one-buffer trial found 686 violations in its first iteration.
+- On this block any detailed route after an ECO covers the whole die, whatever the change: the one-buffer trial found 686 violations in its first iteration, took 76 minutes (6 threads) and rerouted 379 of 1.0's nets.
 - The ECO's placement picture does not mark the repair's buffers, whose names the flow's own repairs also use.
 - 1.0 has no spare cells, so any ECO, 1.1 included, changes the base layers and needs a full mask set. A later metal-only ECO needs spare cells placed in a base-layer release first.
 - The clock stage's far leaf copies and the review's C3, C4, C6 and C8 stay out, since the flow is locked for the ECO.

@@ -248,6 +248,30 @@ Runs of ``signoff run signoff/cre_eco1.toml -j 8 --record`` on this ECO, in orde
      - **SIGNOFF OPEN cre_eco1 (not signed off): 29 passed; open: slack; not applicable: lock, antenna, levels, record** (21:16, 20 minutes at 8 jobs). Setup -155.32 ps at SS (52 of 17,252 endpoints, -3.313 ns in all), hold -5.52 ps at FF in both modes (6 endpoints, SRAM ``wd_in`` of estimator 3); LVS 7 of 7 and DRC 3 of 3 pass; lock is N/A only because that build folder has no lock folder beside it (``signoff lock`` in the project passes)
 
 
+The own checks on the ECO's results (``make signoff-eco1-own``, after that run; excerpt of the sign-off run in ``runs/eco1-signoff.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Own check
+     - Result
+   * - approved cells, SLVT share (``check-cells`` on 1.1's ``6_final.v``)
+     - PASS: none off the list, 0 of 66,135 standard-cell instances SLVT (R 56,801, L 9,334)
+   * - scan flush of every chain (Icarus, gate level)
+     - PASS (eight ``clk_core`` chains of 941 or 942 flops, ``clk_axi`` and ``clk_tb`` as in 1.0)
+   * - four-state reset check
+     - PASS
+   * - ``clk_axi`` to ``clk_core`` latency at the exchange registers (R8)
+     - PASS: -9.8 ps at SS, -8.1 ps at FF (limit 30 ps; 1.0: -8.6 and -7.8 ps)
+   * - placed count against 1.0's count with the change (71,105 - 2,809 + 3,545 = 71,841)
+     - PASS: 72,191, 1.005 times, ceiling 3% over
+   * - release 1.0's stage databases (content digests)
+     - PASS, all eight
+   * - utilization
+     - FAIL: 55.5% of the L on 1.1's final database against the specification's 53.0% starting utilization. The check judges the placed database (1.0: 52.9% on ``3_place.odb``); the ECO has no stage of that kind, so its variables point the check at the final database, where 1.0's own reads 55.0% (same script). The ECO adds 0.5 points. A check of the ECO against 1.0's placed figure with the change's cell area added is the fitting form, and is not written yet.
+
+Each own check's bad input failed as it must (``make signoff-eco1-own-faults``), but for the views' bad inputs, which first read 1.0's views folder (absent in this pass) and stopped; with the 1.1 views named (``1003868``) all eight fail as they must (``signoff-eco1-own-faults: every one passed``, 21:38).
+
 Figures of that run against release 1.0's sign-off (the release run's record):
 
 .. list-table::

@@ -18,7 +18,7 @@ The run record *Third pass: closure by cause* (under `runs/`) holds the run and 
 The RTL, testbench and model changes are patches in `eco/`; the bench's clear-order run fails on 1.0's RTL and passes on 1.1's.
 The netlist patch from 1.0's final database is proved against the 1.1 synthesis (2,809 cells out, 3,419 gates and 126 scan flops in, every reused net proved by SAT). Its cells are spread by the global placer around 1.0's fixed cells, repaired on placement parasitics (350 buffers), routed with every other wire in place (73 minutes to 0 violations) and filled; no 1.0 cell moved, and the LEF abstract equals 1.0's.
 On extracted parasitics, after 1.0's ECO stage, 52 write-candidate registers of `pin_table` miss setup at SS by up to 155.3 ps, and one SRAM write-data pin misses hold at FF by 5.5 ps: the repair before routing read +16.4 ps on placement parasitics, and the changed nets' routes took about 170 ps more. `signoff/pending` holds `cre_eco1:slack` with that cause; the next step is a repair round on the routed, extracted ECO.
-The figures come from `make signoff-eco1` at commit `bb128ec`, in a build folder that carried 1.0's databases (each proved equal in content to the release run's by `make release-1.0-check` at its start): synthesis, patch, placement, route, extraction and views. Its sign-off run failed LVS on n-wells cut off by the removed cells' holes; a fill step after the route was added (`dfa185c`, `8c86cb9`) and run on that routed database, and extraction, views, the sign-off run and the own checks were then run again from it. The sign-off run of the filled database was still running at this commit.
+The figures come from `make signoff-eco1` at commit `bb128ec`, in a build folder that carried 1.0's databases (each proved equal in content to the release run's by `make release-1.0-check` at its start): synthesis, patch, placement, route, extraction and views. Its sign-off run failed LVS on n-wells cut off by the removed cells' holes; a fill step after the route was added (`dfa185c`, `8c86cb9`) and run on that routed database, and extraction, views, the sign-off run and the own checks were then run again from it. That run says **SIGNOFF OPEN cre_eco1 (not signed off): 29 passed; open: slack** (LVS, DRC, equivalence against the 1.1 synthesis, the gate-level bench, frozen ports, pins, pin order and outline, and the goals on cells moved, added and removed and nets rerouted all pass; excerpt in `runs/eco1-signoff.txt`). Of the own checks, utilization fails (55.5% on the final database against the 53% that the specification sets for placement; 1.0's final reads 55.0%), and the rest pass.
 The record *ECO 1: oldest-first fill clears* (under `runs/`) holds every attempt, the cause of the setup miss and the next steps.
 
 ## Targets and results
@@ -65,7 +65,10 @@ Release 1.1, on the ECO's patched copy (commit of this README):
 | Setup, extracted, after 1.0's ECO stage | 0 or better | -155.3 ps at SS, 52 endpoints, all `pin_table` write candidates (TNS -3.31 ns); -213.7 ps before the stage's 312 threshold swaps | same, `6_0_eco.log`; sign-off `slack` of the first filled run |
 | Hold, extracted | 0 or better | -5.5 ps at FF on `g_estimator[3]`'s SRAM `wd_in[10]` (6 endpoints, -0.011 ns in all) | same |
 | LEF abstract | equal to 1.0's | equal byte for byte | `cmp views/cre.lef build/eco1/views/cre.lef`, sign-off `rebuilt` |
-| Sign-off of `cre_eco1` | SIGNOFF PASS | not signed off: `slack` open (pending row `cre_eco1:slack`); the run of the filled database was still running at this commit, see the record | *ECO 1* record, Sign-off |
+| Sign-off of `cre_eco1` | SIGNOFF PASS | SIGNOFF OPEN, 29 passed; `slack` open (pending row `cre_eco1:slack`) | *ECO 1* record, Sign-off |
+| Port registers against `clk_core`'s mean latency | within 58.8 ps, no later than 1.0 | 53.5 ps at SS (1.0: 54.6 ps), no new flop on their leaves | same run (`clocks`, `port_skew`) |
+| Frozen layout and the ECO's goals | ports, pins, pin order, outline kept; cells moved 0, added at most 4,300, removed at most 2,809, nets rerouted at most 12,500 | all kept; 0, 3,895, 2,809, 9,407 (144 cells resized) | same run (`frozen`, `goals`); `--only frozen,goals -v` for the figures |
+| Own checks on 1.1 | pass | cells, scan flush, four-state reset, R8 latency (-9.8 ps SS, -8.1 ps FF), placed count (72,191 against 71,841 with the change) pass; utilization fails (55.5%, the 53% is a placement figure) | `make signoff-eco1-own` |
 
 The synthesized size is well above the planned 41,000 cells, because the timer tree alone takes about 20,000 cells at 48 slots. The slot count is at the lowest value the requirements allow.
 
@@ -140,6 +143,9 @@ The project needs the installed ASAP7 kit and OpenROAD flow scripts (`$FLOW_HOME
 - A waiting fill clear can be delayed by newer clears of its bank, because the free write cycle takes the lowest table entry (review table, case M3). Release 1.1 fixes it in its RTL patch, but its layout misses setup (above).
 - Mutant 23 of the patched copy (one entry's bank compare stuck at 1 in `older_in_bank`) survives the clear-order checks; the new check catches the same fault on every entry but not on one.
 - The ECO's candidate-register paths miss setup by 155.3 ps after routing, where the repair before routing read +16.4 ps on placement parasitics. The next step is a repair round on the routed, extracted ECO (buffers and sizes on the failing paths) and a route of the nets it changes, about an hour on this block (*ECO 1* record, Timing after the route). Hold misses 5.5 ps at FF on one SRAM write-data pin of estimator 3, whose net the ECO did not change; its cause has not been traced.
+- No `make signoff-eco1` has run from a clean checkout in one go. The 1.1 figures come from its stages in a folder that carried 1.0's databases, with the fill step added and the stages after the route run again (above). The ECO's stages take about two hours after 1.0's 4.9 hours, so a clean run needs a session of its own.
+- The utilization own check fails on 1.1 because it reads the final database, where the specification's 53% is a starting (placement) figure: 55.5% against 1.0's 55.0% on its own final database. A form that judges the ECO against 1.0's placed 52.9% plus the change's cell area is not written yet.
+- The sign-off record of 1.1's run was not kept in `runs/signoff.csv` (its line was lost with a reset of that build folder's copy); the figures are in `runs/eco1-signoff.txt`.
 - On this block any detailed route after an ECO covers the whole die, whatever the change: the one-buffer trial found 686 violations in its first iteration, took 76 minutes (6 threads) and rerouted 379 of 1.0's nets.
 - The ECO's placement picture does not mark the repair's buffers, whose names the flow's own repairs also use.
 - 1.0 has no spare cells, so any ECO, 1.1 included, changes the base layers and needs a full mask set. A later metal-only ECO needs spare cells placed in a base-layer release first.

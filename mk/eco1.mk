@@ -50,9 +50,10 @@ eco1-patch: $$(PHYS_LIBERTY)/SS.txt
 	  status=$$?; cat $(ECO1_DIR)/patch.log; exit $$status
 
 # PLACE AND ROUTE
-# The apply script's inputs besides the patch: the released database, its SDC, both repair
+# The apply script's inputs besides the patch: the released database, its extraction and SDC, both repair
 # corners' Liberty lists and the flow's withheld cells
-ECO1_APPLY_ENV = ECO1_START=$(ECO1_START) ECO1_THREADS=$(ECO1_THREADS) ECO1_SDC=$(ECO_RESULTS)/6_1_fill.sdc \
+ECO1_APPLY_ENV = ECO1_START=$(ECO1_START) ECO1_SPEF=$(ECO_RESULTS)/6_final.spef ECO1_THREADS=$(ECO1_THREADS) \
+  ECO1_SDC=$(ECO_RESULTS)/6_1_fill.sdc ECO1_PYTHON=$(ECO1_PYTHON) \
   ECO1_SLOW_LIBS=$(PHYS_LIBERTY)/SS.txt ECO1_FAST_LIBS=$(PHYS_LIBERTY)/FF.txt \
   ECO1_DONT_USE="$(FLOW_DONT_USE)" PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7
 

@@ -68,6 +68,7 @@ class Patcher:
         self.copy_of = {}
         self.redriven = set()
         self.proofs = Counter()
+        self.released_dead = self.dead_cells(old)
 
     def add_flops(self):
         """New registers go in first, so that their outputs carry values from the first round.
@@ -316,29 +317,40 @@ class Patcher:
         self.last_built = built
         return True
 
-    def sweep(self):
-        """Removes combinational cells of the patched netlist that drive nothing."""
+    def dead_cells(self, netlist, kept=frozenset()):
+        """Combinational cells of a netlist that drive nothing, directly or through such cells,
+        leaving out the kept ones (which count as loads)."""
         loads = Counter()
-        for name, (master, pins) in self.patched.instances.items():
+        for name, (master, pins) in netlist.instances.items():
             inputs = self.cells.inputs.get(master, [])
             for pin, net in pins.items():
                 if pin.split("[")[0] in inputs:
                     loads[net] += 1
-        outputs = set(self.patched.outputs)
+        outputs = set(netlist.outputs)
+        dead = set()
         removed = True
         while removed:
             removed = False
-            for name, (master, pins) in list(self.patched.instances.items()):
-                if not self.cells.combinational(master):
+            for name, (master, pins) in netlist.instances.items():
+                if name in dead or name in kept or not self.cells.combinational(master):
                     continue
                 driven = [pins[pin] for pin in self.cells.outputs[master] if pin in pins]
                 if any(loads[net] > 0 or net in outputs for net in driven):
                     continue
-                del self.patched.instances[name]
+                dead.add(name)
                 for pin, net in pins.items():
                     if pin in self.cells.inputs[master]:
                         loads[net] -= 1
                 removed = True
+        return dead
+
+    def sweep(self):
+        """Removes combinational cells of the patched netlist that the patch left driving nothing.
+        Cells that drive nothing in the released layout stay: the clock tree's dummy loads
+        (clkload*) and the buffers in front of them. The first patch swept them too (332 dummy
+        loads, 41 clock buffers), which moved clock arrivals outside the change's cone."""
+        for name in self.dead_cells(self.patched, self.released_dead):
+            del self.patched.instances[name]
 
 
 def main():
@@ -404,6 +416,7 @@ def main():
         return 1
 
     patcher = Patcher(old, new, cells, args)
+    print(f"released cells that drive nothing, kept: {len(patcher.released_dead)}")
     patcher.add_flops()
     for iteration in range(args.rounds):
         if not patcher.round(iteration):

@@ -101,6 +101,28 @@ eco1::time_step "clock and scan" {
 eco1::global_connect
 
 # TIMING REPAIR
+# The released nets that the change leaves as they are keep their wires, so the repair times them
+# on the released extraction; the others (a pin gained or lost, or a new cell's pin) are
+# estimated from placement.
+set estimated [dict create]
+dict for {name -} $touched {
+  dict set estimated $name 1
+}
+foreach inst $new_insts {
+  foreach iterm [$inst getITerms] {
+    if { [$iterm getNet] ne "NULL" } {
+      dict set estimated [[$iterm getNet] getName] 1
+    }
+  }
+}
+set ::eco1::estimated_nets [lsort [dict keys $estimated]]
+set channel [open $::env(ECO1_REPORTS)/estimated_nets.txt w]
+puts $channel [join $::eco1::estimated_nets "\n"]
+close $channel
+set ::eco1::released_spef $::env(ECO1_REPORTS)/released_nets.spef
+puts [exec $::env(ECO1_PYTHON) [file join [file dirname [info script]] .. .. scripts spef_drop_nets.py] \
+  --spef $::env(ECO1_SPEF) --drop $::env(ECO1_REPORTS)/estimated_nets.txt --out $::eco1::released_spef]
+
 # Patch cells that the repair removed are gone; its buffers join the new cells.
 eco1::time_step "repair" {
   foreach name [eco1::repair $::env(ECO1_SDC) touched] {

@@ -13,6 +13,14 @@ namespace eval eco1 {
   variable new_names [dict create]
   # Released cells that the repair resized in place: fill must not go back under their new width
   variable resized_in_place {}
+  # The released extraction without the changed nets, and the changed nets, from the apply script
+  variable released_spef ""
+  variable estimated_nets {}
+  # Scale of the placement estimate's wire resistance and capacitance on the changed nets. On the
+  # first routed ECO, its changed nets estimated at 1.0 gave a worst setup slack of -63.8 ps
+  # (TNS -0.59 ns), at 1.25 -137.0 ps (-3.42 ns), at 1.5 -211.0 ps (-13.0 ns), with every other
+  # net on its extraction; the extraction of all gave -155.3 ps (-3.31 ns).
+  variable wire_scale 1.3
 }
 
 set_thread_count $::env(ECO1_THREADS)
@@ -211,31 +219,85 @@ proc eco1::repair { sdc touched_var } {
   }
   read_sdc $sdc
   source $::env(PLATFORM_DIR)/setRC.tcl
+  eco1::scale_wire_rc
   set_propagated_clock [all_clocks]
   set_dont_use $::env(ECO1_DONT_USE)
+  # The first version estimated every net from placement: the routed result then missed setup by
+  # about 100 ps more than that estimate. Now the released nets that the change leaves as they
+  # are keep their released extraction, and only the changed nets (a pin gained or lost, or a
+  # new cell's pin) and the repair's own nets are estimated, with the wire's resistance and
+  # capacitance scaled by eco1::wire_scale. The estimator needs one whole estimate before it
+  # takes single nets (without, it stopped with signal 11), and the timer its delays cleared.
   estimate_parasitics -placement
-  eco1::report_timing "repair, before"
-  repair_design -slew_margin $::eco1::slew_margin -verbose
-  # Pin swaps and gate clones connect a released cell's pins to other nets, where a held net
-  # stops the resizer (ODB-0373).
-  repair_timing -setup -setup_margin $::eco1::setup_margin -skip_buffer_removal -skip_pin_swap \
-    -skip_gate_cloning -verbose
-  repair_timing -hold -hold_margin $::eco1::hold_margin -setup_margin $::eco1::setup_margin \
-    -skip_buffer_removal -skip_pin_swap -skip_gate_cloning -verbose
-  eco1::report_timing "repair, after"
-  foreach name $held {
-    [$block findNet $name] setDoNotTouch 0
+  eco1::report_timing "repair, before, every net estimated"
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::eco1::released_spef
   }
+  est::set_parasitics_src placement
+  foreach name $::eco1::estimated_nets {
+    set net [get_nets -quiet [string map {\\ {}} $name]]
+    if { [llength $net] != 1 } {
+      utl::error FLW 949 "The timer has no net $name to estimate"
+    }
+    est::estimate_parasitic_net $net
+  }
+  sta::delays_invalid
+  eco1::report_timing "repair, before, [llength $::eco1::estimated_nets] changed nets estimated"
 
-  # Released cells: sized in place where they fit, and their nets routed again where the
-  # master's pins or the connections changed.
+  # Where a released cell may grow: its row's released cells, as placed before the repair
   set occupied [dict create]
   foreach inst [$block getInsts] {
-    if { ![dict exists $::eco1::new_names [$inst getName]] && [dict exists $before [$inst getName]] } {
+    if { ![dict exists $::eco1::new_names [$inst getName]] } {
       set box [$inst getBBox]
       dict lappend occupied [$box yMin] [list [$box xMin] [$box xMax] [$inst getName]]
     }
   }
+
+  repair_design -slew_margin $::eco1::slew_margin -verbose
+  # The first version gave a released cell that the repair had grown beyond its room its old
+  # master back after the repair, and never timed the result: on the routed result the worst path
+  # ran through three such drivers (an OR2x2 with 31 loads at 250 ps of slew). So each pass ends
+  # by giving those cells their old master back and holding them (dont-touch: no sizing, while
+  # their output nets may still be buffered), and the next pass repairs around them, until a
+  # pass reverts none.
+  set held_cells {}
+  for {set pass 1} {$pass <= 4} {incr pass} {
+    # Pin swaps and gate clones connect a released cell's pins to other nets, where a held net
+    # stops the resizer (ODB-0373).
+    repair_timing -setup -setup_margin $::eco1::setup_margin -skip_buffer_removal -skip_pin_swap \
+      -skip_gate_cloning -verbose
+    repair_timing -hold -hold_margin $::eco1::hold_margin -setup_margin $::eco1::setup_margin \
+      -skip_buffer_removal -skip_pin_swap -skip_gate_cloning -verbose
+    set count 0
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if { [dict exists $::eco1::new_names $name] || ![dict exists $before $name] } {
+        continue
+      }
+      set old_master [lindex [dict get $before $name] 0]
+      if { [[$inst getMaster] getName] ne $old_master && ![eco1::fits $inst $occupied] } {
+        replace_cell [eco1::sta_cell $name] [lindex [get_lib_cells */$old_master] 0]
+        $inst setDoNotTouch 1
+        lappend held_cells $inst
+        incr count
+      }
+    }
+    eco1::report_timing "repair, pass $pass, $count released cells given their old master back"
+    if { $count == 0 } {
+      break
+    }
+  }
+  eco1::report_timing "repair, after"
+  foreach name $held {
+    [$block findNet $name] setDoNotTouch 0
+  }
+  foreach inst $held_cells {
+    $inst setDoNotTouch 0
+  }
+  puts "ECO1 repair: [llength [lsort -unique $held_cells]] released cells held at their own master"
+
+  # Released cells: sized in place where they fit, and their nets routed again where the
+  # master's pins or the connections changed.
   set kept 0
   set reverted 0
   set rewired 0
@@ -256,16 +318,7 @@ proc eco1::repair { sdc touched_var } {
     }
     set old_master [lindex $old 0]
     if { [lindex $now 0] ne $old_master } {
-      set box [$inst getBBox]
-      set fits [expr { [$box xMax] <= [[$block getCoreArea] xMax] }]
-      foreach span [expr { [dict exists $occupied [$box yMin]] ? [dict get $occupied [$box yMin]] : {} }] {
-        lassign $span x0 x1 other
-        if { $other ne $name && [$box xMin] < $x1 && [$box xMax] > $x0 } {
-          set fits 0
-          break
-        }
-      }
-      if { $fits } {
+      if { [eco1::fits $inst $occupied] } {
         lappend ::eco1::resized_in_place $name
         incr kept
       } else {
@@ -294,6 +347,46 @@ proc eco1::repair { sdc touched_var } {
   puts "ECO1 repair: [llength $added] cells added; released cells with nets to reroute: $rewired;\
     $kept resized in place, $reverted given their old master back for want of room"
   return $added
+}
+
+# The platform's signal wire resistance and capacitance for the estimate, scaled
+proc eco1::scale_wire_rc { } {
+  variable wire_scale
+  set channel [open $::env(PLATFORM_DIR)/setRC.tcl]
+  set text [read $channel]
+  close $channel
+  if { ![regexp -line {^set_wire_rc -signal -resistance (\S+) -capacitance (\S+)} $text - resistance capacitance] } {
+    utl::error FLW 950 "No signal wire RC in the platform's setRC.tcl"
+  }
+  set_wire_rc -signal -resistance [expr { $resistance * $wire_scale }] -capacitance [expr { $capacitance * $wire_scale }]
+  puts "ECO1 estimate: signal wire resistance and capacitance at $wire_scale of the platform's ($resistance, $capacitance)"
+}
+
+# Whether a released cell, resized with its origin kept, overlaps none of its row's other released
+# cells and stays in the core
+proc eco1::fits { inst occupied } {
+  set box [$inst getBBox]
+  if { [$box xMax] > [[[ord::get_db_block] getCoreArea] xMax] } {
+    return 0
+  }
+  foreach span [expr { [dict exists $occupied [$box yMin]] ? [dict get $occupied [$box yMin]] : {} }] {
+    lassign $span x0 x1 other
+    if { $other ne [$inst getName] && [$box xMin] < $x1 && [$box xMax] > $x0 } {
+      return 0
+    }
+  }
+  return 1
+}
+
+# The timer's cell of a database instance
+proc eco1::sta_cell { name } {
+  foreach form [list $name [eco1::db_name $name]] {
+    set cell [get_cells -quiet $form]
+    if { [llength $cell] == 1 } {
+      return $cell
+    }
+  }
+  utl::error FLW 948 "The timer has no cell $name"
 }
 
 # Master and pin-to-net list of an instance

@@ -155,15 +155,18 @@ ECO1_SIGNOFF = build/signoff-results/eco1
 ECO1_SIGNOFF_LOG = $(ECO1_SIGNOFF)/signoff-run.log
 
 # The own checks on the ECO's results. The placed count is the released one with the patch's
-# cells added and removed.
+# cells added and removed; utilization is the released placed figure with the change's cells.
 RELEASE_PLACED = 71105
+# Release 1.0's placed database, the base of the utilization check's ECO form
+RELEASE_PLACED_DB = $(FLOW_WORK)/results/asap7/cre/base/3_place.odb
 ECO1_COUNT = $(shell $(PYTHON_EXE) -c 'import json; p = json.load(open("$(ECO1_PATCH)")); \
   print($(RELEASE_PLACED) - len(p["removed"]) + len(p["cells"]) + len(p["flops"]))' 2>/dev/null)
 ECO1_OWN_VARIABLES = CELLS_FINAL=$(ECO1_RESULTS)/6_final.v CELLS_SYNTH=$(ECO1_SYNTH_RESULTS)/1_2_yosys.v \
   GATESIM_NETLIST=$(ECO1_RESULTS)/6_final.v GATESIM_CHAINS=$(ECO1_REPORTS)/scan_chains.txt \
   PHYS_VARIANT=$(ECO1_VARIANT) PHYS_PLACED_DB=$(ECO1_RESULTS)/6_final.odb \
   PHYS_SIGNOFF_PARASITICS=build/signoff/cre_eco1/parasitics \
-  VIEWS_VARIANT=$(ECO1_VARIANT) VIEWS_DIR=$(ECO1_VIEWS)
+  VIEWS_VARIANT=$(ECO1_VARIANT) VIEWS_DIR=$(ECO1_VIEWS) \
+  PHYS_UTILIZATION_ARGS='-released_placed $(RELEASE_PLACED_DB) -released_final $(ECO1_START)'
 
 .PHONY: signoff-eco1 signoff-eco1-run signoff-eco1-own signoff-eco1-own-faults signoff-eco1-summary \
   release-1.0

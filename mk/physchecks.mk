@@ -39,9 +39,11 @@ $(PHYS_LIBERTY)/SS.txt: flow/config.mk
 # The specification's 53% is the starting utilization, so it is judged on the placed database;
 # the tree and repair buffers add to it later.
 PHYS_PLACED_DB ?= $(PHYS_RESULTS)/3_place.odb
+# An ECO names the released placed and final databases here (the check's ECO form).
+PHYS_UTILIZATION_ARGS ?=
 
 check-utilization:
-	$(PHYS_SCRIPTS)/check_utilization.tcl -db $(PHYS_PLACED_DB)
+	$(PHYS_SCRIPTS)/check_utilization.tcl -db $(PHYS_PLACED_DB) $(PHYS_UTILIZATION_ARGS)
 
 # One OpenSTA session for each corner, so that no latency mixes corners. TT can be added.
 PHYS_CLOCK_CORNERS ?= SS FF
@@ -71,7 +73,8 @@ count-by-kind:
 # check and left in $(PHYS_DIR)/faults.
 PHYS_FAULTS = $(PHYS_DIR)/faults
 
-# A core that is the L's bounding rectangle, and a limit just under the measured figure
+# A core that is the L's bounding rectangle, a limit just under the measured figure, and the ECO
+# form with its released placed database missing
 check-utilization-faults:
 	mkdir -p $(PHYS_FAULTS)
 	$(PHYS_SCRIPTS)/faults/rectangle_core.tcl -db $(PHYS_PLACED_DB) -out $(PHYS_FAULTS)/rectangle_core.odb
@@ -85,7 +88,11 @@ check-utilization-faults:
 	  { $(PHYS_SCRIPTS)/check_utilization.tcl -db $(PHYS_PLACED_DB) -limit $$limit > $(PHYS_FAULTS)/utilization_limit.log 2>&1; \
 	  status=$$?; cat $(PHYS_FAULTS)/utilization_limit.log; \
 	  test $$status -eq 1 && grep -q "^FAIL utilization: $$figure% of the core L.*limit $$limit%" $(PHYS_FAULTS)/utilization_limit.log; }
-	@echo "check-utilization-faults: both bad inputs failed as expected"
+	$(PHYS_SCRIPTS)/check_utilization.tcl -db $(PHYS_PLACED_DB) -released_placed $(PHYS_FAULTS)/no_such.odb \
+	  -released_final $(PHYS_PLACED_DB) > $(PHYS_FAULTS)/utilization_eco_missing.log 2>&1; \
+	  status=$$?; cat $(PHYS_FAULTS)/utilization_eco_missing.log; \
+	  test $$status -eq 1 && grep -q "^FAIL utilization: could not run (no database at" $(PHYS_FAULTS)/utilization_eco_missing.log
+	@echo "check-utilization-faults: the three bad inputs failed as expected"
 
 # A chain of buffers ahead of the clk_axi tree, which must make clk_axi late at both corners
 check-clocks-faults: $(PHYS_LIBERTY)/SS.txt

@@ -28,15 +28,17 @@ figure = "cells_moved"
 max = 0
 
 # The patch adds 3,545 cells (3,419 gates, 126 scan flops); the repair before routing may add up
-# to one buffer for every five of them (the run of the record added 350).
+# to one buffer for every five of them (the first run of the record added 350, the second 514).
 [[goal]]
 figure = "cells_added"
 max = 4300
 
-# Only the patch's 2,809 dead cells go; the repair stops on the removal of any released cell.
+# Only the 2,436 cells that the patch leaves driving nothing go (cells that drove nothing in 1.0,
+# the clock tree's dummy loads among them, stay); the repair stops on the removal of any released
+# cell.
 [[goal]]
 figure = "cells_removed"
-max = 2809
+max = 2436
 
 # The 6,238 nets that gain, lose or change a pin, and the neighbours that the detailed router
 # rips up beside them: at most twice the changed nets, under a fifth of the block's nets.

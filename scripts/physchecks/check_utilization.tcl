@@ -47,8 +47,50 @@ proc polygon_area { points } {
   return [expr { abs($twice) / 2.0 }]
 }
 
+# AREAS BY KIND
+# Taps, fillers and decaps (LEF class CORE SPACER) are physical cells and are left out. Returns
+# each kind's instance count or its area in um2.
+proc kind_counts { block what } {
+  set micron2 [expr { double([$block getDbUnitsPerMicron]) ** 2 }]
+  foreach kind {cells macros taps fillers} {
+    set count($kind) 0
+    set area($kind) 0.0
+  }
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set type [$master getType]
+    if { [$master isBlock] } {
+      set kind macros
+    } elseif { $type eq "CORE_WELLTAP" } {
+      set kind taps
+    } elseif { $type eq "CORE_SPACER" || [string match ENDCAP* $type] } {
+      set kind fillers
+    } elseif { [string match CORE* $type] } {
+      set kind cells
+    } else {
+      error "instance [$inst getName] has a master of class $type"
+    }
+    incr count($kind)
+    set area($kind) [expr { $area($kind) + [$master getWidth] * double([$master getHeight]) / $micron2 }]
+  }
+  return [array get $what]
+}
+
+# Cells and macros of another database, read beside the checked one
+proc used_area { path } {
+  set database [odb::dbDatabase_create]
+  odb::read_db $database [physchecks::need_file $path database]
+  array set area [kind_counts [[$database getChip] getBlock] area]
+  odb::dbDatabase_destroy $database
+  return [expr { $area(cells) + $area(macros) }]
+}
+
 physchecks::run utilization {
-  set options [physchecks::arguments [list db $physchecks::final_results/6_final.odb limit ""]]
+  # An ECO's database has no placed stage of its own: -released_placed and -released_final name
+  # the released placed and final databases, and the figure is the released placed one with the
+  # change's cell area (the ECO's final cells less the released final ones) added.
+  set options [physchecks::arguments [list db $physchecks::final_results/6_final.odb limit "" \
+    released_placed "" released_final ""]]
   set database [physchecks::need_file [dict get $options db] database]
   if { [dict get $options limit] eq "" } {
     set limit_pct $requirement_pct
@@ -76,31 +118,20 @@ physchecks::run utilization {
   set is_l [expr { [llength $points] == 6 && $outer_corner ni $points }]
 
   # AREAS BY KIND
-  # Taps, fillers and decaps (LEF class CORE SPACER) are physical cells and are left out.
-  foreach kind {cells macros taps fillers} {
-    set count($kind) 0
-    set area($kind) 0.0
-  }
-  foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    set type [$master getType]
-    if { [$master isBlock] } {
-      set kind macros
-    } elseif { $type eq "CORE_WELLTAP" } {
-      set kind taps
-    } elseif { $type eq "CORE_SPACER" || [string match ENDCAP* $type] } {
-      set kind fillers
-    } elseif { [string match CORE* $type] } {
-      set kind cells
-    } else {
-      error "instance [$inst getName] has a master of class $type"
-    }
-    incr count($kind)
-    set area($kind) [expr { $area($kind) + [$master getWidth] * double([$master getHeight]) / $micron2 }]
-  }
-
+  array set count [kind_counts $block count]
+  array set area [kind_counts $block area]
   set used [expr { $area(cells) + $area(macros) }]
-  set utilization_pct [expr { 100.0 * $used / $core_area }]
+  set eco [expr { [dict get $options released_placed] ne "" || [dict get $options released_final] ne "" }]
+  if { $eco } {
+    set placed [used_area [dict get $options released_placed]]
+    set released [used_area [dict get $options released_final]]
+    set change [expr { $used - $released }]
+    set utilization_pct [expr { 100.0 * ($placed + $change) / $core_area }]
+    puts [format "ECO form: released placed %.1f um2, change %+.1f um2 (final %.1f um2 against the released final %.1f um2)" \
+      $placed $change $used $released]
+  } else {
+    set utilization_pct [expr { 100.0 * $used / $core_area }]
+  }
   puts "Utilization of the L in $database"
   puts [format "  %-34s %10.1f um2 (bounding box %.1f um2)" "core outline, [llength $points] corners" $core_area $box_area]
   puts [format "  %-34s %10.1f um2 (%d instances)" "standard cells" $area(cells) $count(cells)]
@@ -120,6 +151,7 @@ physchecks::run utilization {
     return
   }
   set ok [expr { $utilization_pct <= $limit_pct }]
-  physchecks::result utilization $ok [format "%.1f%% of the core L (standard cells without taps and fillers, and macros), limit %.1f%% (%s)" \
-    $utilization_pct $limit_pct $limit_source]
+  set form [expr { $eco ? "the released placed figure with the change's cells, " : "" }]
+  physchecks::result utilization $ok [format "%.1f%% of the core L (%sstandard cells without taps and fillers, and macros), limit %.1f%% (%s)" \
+    $utilization_pct $form $limit_pct $limit_source]
 }

@@ -268,26 +268,57 @@ proc eco1::repair { sdc touched_var } {
       -skip_gate_cloning -verbose
     repair_timing -hold -hold_margin $::eco1::hold_margin -setup_margin $::eco1::setup_margin \
       -skip_buffer_removal -skip_pin_swap -skip_gate_cloning -verbose
-    set count 0
-    foreach inst [$block getInsts] {
-      set name [$inst getName]
-      if { [dict exists $::eco1::new_names $name] || ![dict exists $before $name] } {
-        continue
-      }
-      set old_master [lindex [dict get $before $name] 0]
-      if { [[$inst getMaster] getName] ne $old_master && ![eco1::fits $inst $occupied] } {
-        replace_cell [eco1::sta_cell $name] [lindex [get_lib_cells */$old_master] 0]
-        $inst setDoNotTouch 1
-        lappend held_cells $inst
-        incr count
-      }
+    set reverted [eco1::revert_oversized $before $occupied]
+    set count [llength $reverted]
+    foreach inst $reverted {
+      $inst setDoNotTouch 1
+      lappend held_cells $inst
     }
     eco1::report_timing "repair, pass $pass, $count released cells given their old master back"
     if { $count == 0 } {
       break
     }
   }
-  eco1::report_timing "repair, after"
+  # HOLD ON RELEASED NETS
+  # New flops on released clock leaves clock those leaves' flops later, so a released path can
+  # miss hold at its capture register (the first try of this version: u_timer_tree.port_data[39],
+  # -4.3 ps at FF), where the repair may not go. The net at such an endpoint is freed and
+  # routed again with a hold buffer.
+  set freed 0
+  foreach path_end [find_timing_paths -path_delay min -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
+    set net [sta::sta_to_db_net [get_nets -of_objects [$path_end pin]]]
+    if { $net ne "NULL" && [$net isDoNotTouch] && [lsearch -exact $held [$net getName]] >= 0 } {
+      $net setDoNotTouch 0
+      dict set touched [$net getName] 1
+      incr freed
+    }
+  }
+  if { $freed > 0 } {
+    repair_timing -hold -hold_margin $::eco1::hold_margin -setup_margin $::eco1::setup_margin \
+      -skip_buffer_removal -skip_pin_swap -skip_gate_cloning -verbose
+  }
+  eco1::report_timing "repair, hold on $freed released nets at missing endpoints"
+
+  # LEGAL PLACES
+  # The repair's cells stand where the resizer put them; legalized, some move several um and the
+  # first try of this version lost 21 ps of setup to that (+1.5 ps in the repair, -19.5 ps on the
+  # placed database). So the new cells are legalized here and the repair runs once more.
+  set movable {}
+  foreach inst [$block getInsts] {
+    if { ![dict exists $before [$inst getName]] || [dict exists $::eco1::new_names [$inst getName]] } {
+      lappend movable $inst
+    }
+  }
+  eco1::with_released_fixed $movable {
+    detailed_placement
+  }
+  eco1::report_timing "repair, legalized"
+  repair_timing -setup -setup_margin $::eco1::setup_margin -skip_buffer_removal -skip_pin_swap \
+    -skip_gate_cloning -verbose
+  repair_timing -hold -hold_margin $::eco1::hold_margin -setup_margin $::eco1::setup_margin \
+    -skip_buffer_removal -skip_pin_swap -skip_gate_cloning -verbose
+  set count [llength [eco1::revert_oversized $before $occupied]]
+  eco1::report_timing "repair, after ($count released cells given their old master back in the last pass)"
   foreach name $held {
     [$block findNet $name] setDoNotTouch 0
   }
@@ -360,6 +391,23 @@ proc eco1::scale_wire_rc { } {
   }
   set_wire_rc -signal -resistance [expr { $resistance * $wire_scale }] -capacitance [expr { $capacitance * $wire_scale }]
   puts "ECO1 estimate: signal wire resistance and capacitance at $wire_scale of the platform's ($resistance, $capacitance)"
+}
+
+# Released cells that the repair grew beyond their room get their old master back; returns them.
+proc eco1::revert_oversized { before occupied } {
+  set reverted {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if { [dict exists $::eco1::new_names $name] || ![dict exists $before $name] } {
+      continue
+    }
+    set old_master [lindex [dict get $before $name] 0]
+    if { [[$inst getMaster] getName] ne $old_master && ![eco1::fits $inst $occupied] } {
+      replace_cell [eco1::sta_cell $name] [lindex [get_lib_cells */$old_master] 0]
+      lappend reverted $inst
+    }
+  }
+  return $reverted
 }
 
 # Whether a released cell, resized with its origin kept, overlaps none of its row's other released

@@ -434,7 +434,7 @@ proc eco1::sta_cell { name } {
       return $cell
     }
   }
-  utl::error FLW 948 "The timer has no cell $name"
+  utl::error FLW 951 "The timer has no cell $name"
 }
 
 # Master and pin-to-net list of an instance

@@ -68,11 +68,15 @@ eco1-apply: $$(PHYS_LIBERTY)/SS.txt
 	  status=$$?; grep '^ECO1\|ERROR' $(ECO1_LOGS)/6_0_apply.log; exit $$status
 	$(MAKE) --no-print-directory eco1-route
 
+# The placed database of the route, and its log's stem: the first placement's, or a repair round's
+ECO1_ROUTE_IN  ?= $(ECO1_RESULTS)/6_0_placed.odb
+ECO1_ROUTE_LOG ?= $(ECO1_LOGS)/6_0_route.log
+
 eco1-route:
-	ECO1_PLACED=$(ECO1_RESULTS)/6_0_placed.odb ECO1_OUT=$(ECO1_RESULTS)/6_1_fill.odb \
-	  ECO1_REPORTS=$(ECO1_REPORTS) ECO1_THREADS=$(ECO1_THREADS) ECO1_LOG=$(ECO1_LOGS)/6_0_route.log \
-	  openroad -no_init -no_splash -exit flow/eco1/route.tcl > $(ECO1_LOGS)/6_0_route.log 2>&1; \
-	  status=$$?; grep '^ECO1\|ERROR' $(ECO1_LOGS)/6_0_route.log; exit $$status
+	ECO1_PLACED=$(ECO1_ROUTE_IN) ECO1_OUT=$(ECO1_RESULTS)/6_1_fill.odb \
+	  ECO1_REPORTS=$(ECO1_REPORTS) ECO1_THREADS=$(ECO1_THREADS) ECO1_LOG=$(ECO1_ROUTE_LOG) \
+	  openroad -no_init -no_splash -exit flow/eco1/route.tcl > $(ECO1_ROUTE_LOG) 2>&1; \
+	  status=$$?; grep '^ECO1\|ERROR' $(ECO1_ROUTE_LOG); exit $$status
 	$(MAKE) --no-print-directory eco1-fill
 
 # Fill in every empty site of the routed ECO (the removed cells' holes among them)
@@ -100,6 +104,18 @@ eco1-finish:
 	test -s $(ECO1_RESULTS)/6_1_fill.odb
 	@$(ORFS) FLOW_VARIANT=$(ECO1_VARIANT) do-6_report do-6_final.sdc do-gds
 	$(call flow_picture,$(ECO1_RESULTS)/6_final.odb,$(FLOW_WORK)/reports/eco1.png)
+
+# A second repair round on the routed ECO's own extraction, then its route, fill and finish
+.PHONY: eco1-round2
+
+eco1-round2:
+	$(ECO1_APPLY_ENV) ECO1_IN=$(ECO1_RESULTS)/6_final.odb ECO1_SPEF=$(ECO1_RESULTS)/6_final.spef \
+	  ECO1_OUT=$(ECO1_RESULTS)/6_2_placed.odb ECO1_REPORTS=$(ECO1_REPORTS) \
+	  openroad -no_init -no_splash -exit flow/eco1/resize.tcl > $(ECO1_LOGS)/6_2_resize.log 2>&1; \
+	  status=$$?; grep '^ECO1\|ERROR' $(ECO1_LOGS)/6_2_resize.log; exit $$status
+	$(MAKE) --no-print-directory eco1-route ECO1_ROUTE_IN=$(ECO1_RESULTS)/6_2_placed.odb \
+	  ECO1_ROUTE_LOG=$(ECO1_LOGS)/6_2_route.log
+	$(MAKE) --no-print-directory eco1-finish
 
 eco1: eco1-synth eco1-patch eco1-apply eco1-finish
 

@@ -4,15 +4,7 @@
 source [file join [file dirname [info script]] common.tcl]
 package require json
 
-# Both repair corners, as the released flow's repair reads them
-define_corners slow fast
-foreach {corner list} [list slow $::env(ECO1_SLOW_LIBS) fast $::env(ECO1_FAST_LIBS)] {
-  set channel [open $list]
-  foreach file [split [string trim [read $channel]]] {
-    read_liberty -corner $corner $file
-  }
-  close $channel
-}
+eco1::read_corners
 read_db $::env(ECO1_START)
 set block [ord::get_db_block]
 set channel [open $::env(ECO1_PATCH)]

@@ -15,6 +15,8 @@ namespace eval eco1 {
   variable resized_in_place {}
   # The released extraction without the changed nets, and the changed nets, from the apply script
   variable released_spef ""
+  # Names of the fill that goes in beside new cells
+  variable fill_prefix ECO1_FILL_
   variable estimated_nets {}
   # Scale of the placement estimate's wire resistance and capacitance on the changed nets. On the
   # first routed ECO, its changed nets estimated at 1.0 gave a worst setup slack of -63.8 ps
@@ -135,17 +137,7 @@ proc eco1::compare { before after path } {
 # free sites, and the fill that overlaps no new cell is put back as it was. Gaps next to new
 # cells get new fill.
 proc eco1::place_new { new_instances } {
-  variable fill_pattern
-  set block [ord::get_db_block]
-  set fills {}
-  foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if { [regexp $fill_pattern [$master getName]] } {
-      lappend fills [list [$inst getName] $master {*}[$inst getLocation] [$inst getOrient] \
-        [$inst getPlacementStatus]]
-      odb::dbInst_destroy $inst
-    }
-  }
+  set fills [eco1::take_out_fill]
 
   # Seeded at the mean of their neighbours, the new cells legalized into one packed cluster in
   # the nearest free area (5 um bins at 100% of their area), which the detailed router could not
@@ -159,6 +151,33 @@ proc eco1::place_new { new_instances } {
   return $fills
 }
 
+
+# Takes every fill cell out and returns each one's name, master, place, orientation and status
+proc eco1::take_out_fill { } {
+  variable fill_pattern
+  set fills {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if { [regexp $fill_pattern [$master getName]] } {
+      lappend fills [list [$inst getName] $master {*}[$inst getLocation] [$inst getOrient] \
+        [$inst getPlacementStatus]]
+      odb::dbInst_destroy $inst
+    }
+  }
+  return $fills
+}
+
+# Both repair corners, as the released flow's repair reads them
+proc eco1::read_corners { } {
+  define_corners slow fast
+  foreach {corner list} [list slow $::env(ECO1_SLOW_LIBS) fast $::env(ECO1_FAST_LIBS)] {
+    set channel [open $list]
+    foreach file [split [string trim [read $channel]]] {
+      read_liberty -corner $corner $file
+    }
+    close $channel
+  }
+}
 
 # Runs a script with every instance but the given ones FIRM, so that the placers move only those,
 # and gives the others their own status back.
@@ -581,7 +600,7 @@ proc eco1::refill { fills new_instances } {
         if { $start + $width > $gap_end } {
           utl::error FLW 945 "No fill cell fits a gap of [expr { $gap_end - $start }] at $start $y"
         }
-        set inst [odb::dbInst_create $block $fill_master "ECO1_FILL_$added"]
+        set inst [odb::dbInst_create $block $fill_master "${::eco1::fill_prefix}$added"]
         $inst setOrient $orient
         $inst setLocation $start $y
         $inst setPlacementStatus $status

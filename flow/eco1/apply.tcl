@@ -138,25 +138,7 @@ eco1::time_step "repair" {
 
 # ROUTING
 # Only the nets that gained or lost a pin lose their wires.
-foreach inst $new_insts {
-  foreach iterm [$inst getITerms] {
-    if { [$iterm getNet] ne "NULL" && [[$iterm getMTerm] getSigType] ni {POWER GROUND} } {
-      dict set touched [[$iterm getNet] getName] 1
-    }
-  }
-}
-set channel [open $::env(ECO1_REPORTS)/changed_nets.txt w]
-foreach name [lsort [dict keys $touched]] {
-  set net [$block findNet $name]
-  if { $net eq "NULL" } {
-    dict unset touched $name
-    continue
-  }
-  if { [$net getWire] ne "NULL" } {
-    odb::dbWire_destroy [$net getWire]
-  }
-  puts $channel $name
-}
-close $channel
+eco1::touch_nets_of $new_insts touched
+eco1::take_out_wires touched $::env(ECO1_REPORTS)/changed_nets.txt
 puts "ECO1 routing: [dict size $touched] nets changed"
 write_db $::env(ECO1_OUT)

@@ -616,6 +616,39 @@ proc eco1::refill { fills new_instances } {
 }
 
 # ROUTING
+# Adds the signal nets of the given instances to the touched nets
+proc eco1::touch_nets_of { insts touched_var } {
+  upvar 1 $touched_var touched
+  foreach inst $insts {
+    foreach iterm [$inst getITerms] {
+      if { [$iterm getNet] ne "NULL" && [[$iterm getMTerm] getSigType] ni {POWER GROUND} } {
+        dict set touched [[$iterm getNet] getName] 1
+      }
+    }
+  }
+}
+
+# The touched nets that still exist lose their wires and are listed in the given file; returns
+# their count.
+proc eco1::take_out_wires { touched_var path } {
+  upvar 1 $touched_var touched
+  set block [ord::get_db_block]
+  set channel [open $path w]
+  foreach name [lsort [dict keys $touched]] {
+    set net [$block findNet $name]
+    if { $net eq "NULL" } {
+      dict unset touched $name
+      continue
+    }
+    if { [$net getWire] ne "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
+    puts $channel $name
+  }
+  close $channel
+  return [dict size $touched]
+}
+
 # An incremental route can stop on a pin of an untouched net that has no access point
 # (DRT-1231). The error's text names only its number, so the pins come from the session's log:
 # their nets lose their wires too and the route starts again.

@@ -54,24 +54,8 @@ foreach inst $movable {
     continue
   }
   incr changed
-  foreach iterm [$inst getITerms] {
-    if { [$iterm getNet] ne "NULL" && [[$iterm getMTerm] getSigType] ni {POWER GROUND} } {
-      dict set touched [[$iterm getNet] getName] 1
-    }
-  }
+  eco1::touch_nets_of [list $inst] touched
 }
-set channel [open $::env(ECO1_REPORTS)/round2_changed_nets.txt w]
-foreach name [lsort [dict keys $touched]] {
-  set net [$block findNet $name]
-  if { $net eq "NULL" } {
-    dict unset touched $name
-    continue
-  }
-  if { [$net getWire] ne "NULL" } {
-    odb::dbWire_destroy [$net getWire]
-  }
-  puts $channel $name
-}
-close $channel
+eco1::take_out_wires touched $::env(ECO1_REPORTS)/round2_changed_nets.txt
 puts "ECO1 round 2: [llength $added] cells added, $changed ECO cells changed, [dict size $touched] nets changed"
 write_db $::env(ECO1_OUT)

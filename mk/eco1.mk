@@ -79,19 +79,20 @@ eco1-route:
 	  status=$$?; grep '^ECO1\|ERROR' $(ECO1_ROUTE_LOG); exit $$status
 	$(MAKE) --no-print-directory eco1-fill
 
-# Fill in every empty site of the routed ECO (the removed cells' holes among them)
+# Fill in every empty site of the routed ECO (the removed cells' holes among them). The final
+# report reads the released constraints beside the database.
 eco1-fill:
 	ECO1_IN=$(ECO1_RESULTS)/6_1_fill.odb ECO1_OUT=$(ECO1_RESULTS)/6_1_fill.odb ECO1_THREADS=$(ECO1_THREADS) \
 	  openroad -no_init -no_splash -exit flow/eco1/fill.tcl > $(ECO1_LOGS)/6_0_fill.log 2>&1; \
 	  status=$$?; grep '^ECO1\|ERROR' $(ECO1_LOGS)/6_0_fill.log; exit $$status
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO1_RESULTS)/6_1_fill.sdc
+	cp $(ECO_RESULTS)/5_route.sdc $(ECO1_RESULTS)/5_route.sdc
 
 # On release 1.0's final database, whose rows are full, the fill step must find no gap.
 eco1-fill-check:
 	ECO1_IN=$(ECO1_START) ECO1_OUT=$(ECO1_DIR)/fill-check.odb ECO1_THREADS=$(ECO1_THREADS) ECO1_FILL_EXPECT_NONE=1 \
 	  openroad -no_init -no_splash -exit flow/eco1/fill.tcl > $(ECO1_DIR)/fill-check.log 2>&1; \
 	  status=$$?; grep '^ECO1\|ERROR' $(ECO1_DIR)/fill-check.log; rm -f $(ECO1_DIR)/fill-check.odb; exit $$status
-	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO1_RESULTS)/6_1_fill.sdc
-	cp $(ECO_RESULTS)/5_route.sdc $(ECO1_RESULTS)/5_route.sdc
 
 # REPAIR AND FINISH
 # Extraction of the patched layout, then the released ECO stage's own repair on it, with its

@@ -161,3 +161,14 @@ Cells are standard-cell instances, macros aside.
      - 8,849 (sign-off, before the fill fix)
      - +3,895 (350 of them the repair's), -2,809
      - :doc:`eco1`
+   * - eco1, second version (``make signoff-eco1``)
+     - ``5b51638``, 1.1 Liberty models of ``e2b06c4`` for the sign-off run
+     - patch keeping 1.0's unloaded cells, repair on 1.0's extraction and a calibrated estimate, detailed route (65 min; 70 min beside other runs), fill, extraction, 1.0's ECO stage, views, sign-off, own checks
+     - -7.9; +14.2 after the ECO stage (sign-off +14.2)
+     - -0.017; 0
+     - +0.7 (flow, FF); +1.3 (sign-off, FF)
+     - 0
+     - 0 after 30 iterations
+     - 8,916 cells (sign-off)
+     - +4,063 (518 of them the repair's), -2,436
+     - :doc:`eco1`

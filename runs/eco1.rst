@@ -5,6 +5,7 @@ Release 1.1 changes which waiting fill clear a free write cycle of the set-state
 In 1.0 the cycle took the lowest table entry of the lowest-numbered free bank, so an old clear could wait for as long as newer clears of its bank, or clears of banks 0 to 2, kept arriving (design review, case M3).
 In 1.1 it takes the oldest waiting clear whose bank is free, over all four banks, and a clear is written or merged no later than the 16th free cycle of its bank (interface specification, Fill complete).
 The change is an ECO on release 1.0's final database: the files that build 1.0 are locked, and the RTL, testbench and model changes are patches in ``eco/`` that ``make eco1-copy`` applies to a copy under ``build/eco1/src``.
+It was built twice. The first version (sections Placement to Sign-off of the first version) routed clean but missed setup by 155.3 ps; the second (Second version) keeps the cells that drove nothing in 1.0, repairs on 1.0's extraction with a calibrated estimate of the changed nets, and signs off (SIGNOFF PASS at ``cre_eco1``), with the utilization own check failing.
 
 Change and review
 -----------------
@@ -66,7 +67,7 @@ Cut off after one round (``make eco1-patch-faults``), it ends with ``error: the 
    * - Patch
      - Count
    * - 1.0 cells removed (dead after the reconnection)
-     - 2,809
+     - 2,436 (the first version: 2,809, with 373 cells that drove nothing in 1.0 already; Second version)
    * - gates added (copies of the new synthesis)
      - 3,419
    * - flops added (scan flops, ``clear_older`` and ``candidate_older``)
@@ -78,6 +79,8 @@ Cut off after one round (``make eco1-patch-faults``), it ends with ``error: the 
 
 Placement
 ---------
+
+This section and the next three record the first version; Second version gives what changed and why.
 
 ``flow/eco1/apply.tcl`` applies the patch to the database of 1.0's ECO stage (``eco/6_final.odb``).
 Every fill cell is taken out and every 1.0 instance set FIRM.
@@ -209,8 +212,8 @@ With 1.0's database unchanged, the same estimate read +6.9 ps where sign-off rea
 
 The cause for the next round: the repair must see routed parasitics on the changed nets. That is a repair round on the routed, extracted ECO (buffers and sizes on the failing candidate paths, with the released cells in place), followed by a route of only the nets it changes, as the flow manual's ECO notes describe; or a larger setup margin on the changed nets before routing, to be judged against this run's 170 ps.
 
-Sign-off
---------
+Sign-off of the first version
+-----------------------------
 
 The goals of ``[frozen]`` in ``signoff/cre_eco1.toml`` come from the change's cone, so that a run that rerouted or replaced most of the block (66,968 nets, 71,105 placed cells) fails them:
 
@@ -227,7 +230,7 @@ The goals of ``[frozen]`` in ``signoff/cre_eco1.toml`` come from the change's co
      - 4,300
      - the patch's 3,545 cells and up to one repair buffer for every five of them (this run: 3,895)
    * - ``cells_removed``
-     - 2,809
+     - 2,809 for this version; 2,436 since the second
      - the patch's dead cells; the repair stops with an error if it removes a released cell (this run: 2,809)
    * - ``nets_rerouted``
      - 12,500
@@ -303,6 +306,196 @@ Figures of that run against release 1.0's sign-off (the release run's record):
      - 0; 3,895; 2,809; 144; 9,407, each within its goal
 
 No port register's clock leaf took a new flop (the clock step keeps new flops off those leaves), and the latest ``clk_core`` port register stands 53.5 ps after the clock's mean, 1.1 ps less than in 1.0, so the ECO did not make them later.
+
+Second version
+--------------
+
+Reading the first version's routed result against 1.0 found three faults of the ECO itself, besides the estimate's miss:
+
+* **The patch swept cells outside the cone.** ``scripts/eco_patch.py`` removed every combinational cell that drove nothing after the patch, and so also the cells that drove nothing in 1.0 already: the clock tree's 332 dummy loads (``clkload*``) and the 41 clock buffers in front of some of them (``cre_clksplit_*``, ``clkbuf_*`` of the estimators' slot clocks). Their input pins are loads of released clock nets, so the removal moved clock arrivals far from the change: the hold miss at estimator 3's SRAM ``wd_in[10]`` came from it (``clknet_2_2__leaf_clk_core`` lost ``clkload1``, 24.8 to 20.1 fF; the launch clock of ``slot_data[10]`` arrived 16 ps earlier at FF; hold +11.5 ps in 1.0, -5.5 ps in the first version, same extraction). The patch now keeps every cell that drives nothing in 1.0, and a cell whose only loads are such cells: 2,436 cells removed, 373 fewer.
+* **The repair's last step was never timed.** Released cells that the repair had grown beyond their room got their old master back after the repair; on the placed database that cost 126 ps (estimate +16.4 ps in the repair, -109.8 ps on the same estimate after it), and the worst routed path ran through three such drivers. Each repair pass now ends by giving those cells their old master back and holding them (dont-touch: no sizing, while their output nets may still be buffered), and the next pass repairs around them, until a pass reverts none.
+* **Every net was estimated from placement,** the released nets too, and the placement estimate of the changed nets missed their routed wires. The repair now reads 1.0's extraction for the released nets that the change leaves as they are (1.0's ``6_final.spef`` less the changed nets, ``scripts/spef_drop_nets.py``) and estimates only the changed nets and its own, with the wire's resistance and capacitance scaled. The scale was measured on the first version's routed ECO: its extraction for the unchanged nets and the estimate for its 6,238 changed nets, at three scales, against the extraction of all nets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Changed nets (first version's routed ECO)
+     - Worst setup (SS)
+     - TNS
+     - Worst hold (FF)
+   * - extracted (the flow's final SPEF, equal to sign-off's)
+     - -155.3 ps
+     - -3.31 ns
+     - -5.5 ps
+   * - estimated at 1.0 of the platform's wire RC
+     - -63.8 ps
+     - -0.59 ns
+     - -3.8 ps
+   * - estimated at 1.25
+     - -137.0 ps
+     - -3.42 ns
+     - -5.0 ps
+   * - estimated at 1.5
+     - -211.0 ps
+     - -13.0 ns
+     - -6.1 ps
+   * - every net estimated at 1.0 (the first version's repair)
+     - -59.3 ps
+     - -0.48 ns
+     - -20.2 ps
+
+The repair uses 1.3. OpenROAD's estimator takes a single net only after one whole estimate (without, it stopped with signal 11 in ``computeAverageCutResistance``), and the timer needs its delays cleared after the single-net estimates (``sta::delays_invalid``); the estimate of every net first, the extraction over it, then the changed nets again, is the order that works.
+
+Two more changes came from the first try of this version (its apply stage at ``7ca1a18``, stopped in the route's first iteration): two released paths missed hold at FF by up to 4.3 ps (``u_timer_tree.port_data[39]`` and ``[36]``, captured on leaves that took new flops), where the repair may not go, so the nets at hold-missing endpoints are now freed for hold buffers; and the repair's own cells, legalized after it, cost setup on the estimate, so the new cells are legalized inside the repair and one more pass follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Placement and repair
+     - First version
+     - Second version
+   * - 1.0 cells removed by the patch
+     - 2,809
+     - 2,436
+   * - time: placement, clock and scan, repair
+     - 17 s, 1 s, 123 s
+     - 17 s, 1 s, 258 s
+   * - clock leaves that take new flops
+     - 33
+     - 34
+   * - nets timed on 1.0's extraction, nets estimated
+     - none, all
+     - 64,751; 4,696 changed nets (1,149 of 1.0's nets and 3,547 new), and the repair's own
+   * - setup at SS before the repair
+     - -433.9 ps (TNS -174.4 ns)
+     - -554.6 ps (TNS -356.8 ns)
+   * - setup after each pass
+     - +16.4 ps, then the unmeasured reverts (-109.8 ps on the same estimate after them)
+     - -52.2 ps (21 released cells given back their master), +1.5 ps (none), +11.9 ps after legalization and the last pass (one more given back)
+   * - hold at FF before and after
+     - -20.2 ps, -20.2 ps
+     - -4.3 ps, +0.3 ps (hold buffers on 2 released nets)
+   * - repair cells: slew and capacitance, setup, hold
+     - 238, 37, 75 (350)
+     - 329 in 105 nets, 128, 61 (518)
+   * - released cells resized in place; held at their own master
+     - 38; 17 reverted after the repair
+     - 121; 21
+   * - nets whose wires are taken out
+     - 6,238
+     - 6,326
+
+Its route (``make eco1-apply``, which runs ``eco1-route`` and ``eco1-fill``; build folder carrying 1.0's stages, commit ``8611856`` for the apply step, 14 threads): global route 6.4 s; detailed route 3,874 s (65 minutes, 30.4 GB at its peak) through 30 iterations, 16,184, 4,154, 3,403, 758, 336, 239, 129, 97, 84, 55, 17 and 6 violations, then one marker for 17 iterations, then 0.
+``net11384`` was routed again from the start for pin access, as before.
+Against 1.0's database: 4,063 cells added (the patch's 3,545 and the repair's 518), 2,436 removed, 0 moved, 121 resized, 3,943 fill cells added and 3,630 removed; 2,650 of 1.0's nets have new wires, and 4,063 nets are new.
+The fill step then put 2,408 fill cells in 1,609 gaps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Extracted, both corners in one session (``6_0_eco.log``)
+     - Setup (SS)
+     - Hold (FF)
+     - TNS
+   * - first version, before and after 1.0's ECO stage
+     - -213.7, -155.3 ps
+     - -5.5, -5.5 ps
+     - -9.1, -3.3 ns
+   * - second version, before and after 1.0's ECO stage (30 cells to LVT)
+     - -7.9, +14.2 ps
+     - +0.7, +0.7 ps
+     - -0.017, 0 ns
+
+The calibrated estimate read +11.9 ps at the end of the repair and the route gave -7.9 ps before the threshold swaps: 20 ps apart, where the first version's estimate was about 100 ps from its route.
+
+.. image:: ../doc/images/eco1_placed.png
+
+*The placed second version (``make eco1-picture``): 1.0's cells grey, the patch's gates red, its flops blue, macros outlined; the repair's buffers are not marked.*
+
+A repair round on the routed ECO's own extraction (``make eco1-round2``, ``flow/eco1/resize.tcl``) was written for the case that the second version still missed. Tried on the first version's routed ECO (1 thread, beside the route), it read setup -155.3 to +2.4 ps and hold -5.5 to +0.5 ps before routing, with 65 cells added, 219 ECO cells changed and 1,166 nets to route again; its route was not run, and the second version did not need it, so it is not part of ``make signoff-eco1``.
+
+Sign-off of the second version
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff-eco1`` ran in a clone of commit ``5b51638`` (``/var/cache`` on the development machine) whose build folder carried 1.0's stage databases, copied from the folder of the 1.0 rebuild: ``release-1.0-check`` passed on all eight, and the pass then synthesized the patched copy, patched, placed, repaired, routed, filled, extracted, ran 1.0's ECO stage, built the views, ran ``signoff run signoff/cre_eco1.toml -j 8 --record``, the own checks' bad inputs and the own checks.
+Its patch and every ``ECO1`` line of its apply and route logs equal those of the first run of this version, the violation counts of all 30 route iterations too (4,217 s beside the other runs), and its final netlist and DEF are the same files (SPEF and GDS differ only in their date stamps).
+While it routed, the checkout moved to ``e2b06c4``, which commits the 1.1 Liberty models that this version builds (the first sign-off of this version, in the first run's folder, failed only ``rebuilt`` against the first version's models, with every other check passing) and the pictures; nothing that the pass had read or still ran changed.
+
+**SIGNOFF PASS cre_eco1: 30 passed; not applicable: lock, antenna, levels, record** (02:25, 21 minutes at 8 jobs; excerpt in ``runs/eco1-signoff.txt``). Lock is N/A only because that folder has no lock folder beside it; ``signoff run signoff/cre_eco1.toml --only lock`` in the project passes (2 of 2).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off)
+     - 1.0
+     - 1.1, first version
+     - 1.1, second version
+   * - setup at SS, functional mode
+     - +12.8 ps
+     - -155.3 ps
+     - +14.2 ps (``bank_write_busy`` of selector 1 to ``candidate_older[0][1]``)
+   * - hold at FF
+     - +4.5 ps
+     - -5.5 ps
+     - +1.3 ps (``u_axi_regs.ind_write_data[57]`` to predictor bank 1's SRAM ``wd_in[57]``)
+   * - ``port_skew`` on ``clk_core`` at SS (limit 58.8 ps)
+     - 54.6 ps
+     - 53.5 ps
+     - 56.1 ps, ``u_predictor.u_sampler.queue_row[0][1]`` 56.1 ps before the mean; ``s0_data[15]`` 53.7 ps after it
+   * - mean latency of ``clk_core``'s registers at SS (``sta.tsv`` of the run)
+     - 401.7 ps (7,404)
+     - 
+     - 404.8 ps (7,530)
+   * - ``port_skew`` on ``clk_axi`` at SS (limit 117.6 ps)
+     - 20.1 ps
+     - 21.3 ps
+     - 20.5 ps
+   * - worst signal slew at SS (limit 0.32 ns)
+     - 0.315 ns
+     - 
+     - 0.305 ns, no pin over
+   * - static IR drop, VDD and VSS (limit 3%)
+     - 1.88%, 2.62%
+     - 
+     - 1.88%, 2.62%
+   * - power in the workload at TT
+     - 65.25 mW
+     - 65.38 mW
+     - 65.54 mW
+   * - wire length
+     - 565,721 um
+     - 584,550 um
+     - 586,275 um
+   * - frozen: cells moved, added, removed, resized; nets rerouted (``--only frozen,goals -v`` on the same database, in the first run's folder)
+     - 
+     - 0; 3,895; 2,809; 144; 9,407
+     - 0; 4,063; 2,436; 133; 9,441, each within its goal
+
+The ``s0_data`` port registers of ``lookup_intake`` are no later than in 1.0 (``s0_data[15]``: 456.1 ps in 1.0, 458.5 ps in 1.1, against a mean 3.1 ps later), and no leaf of theirs took a new flop. The ``port_skew`` figure grew by 1.5 ps on the early side: ``queue_row[0][1]`` of the sampler arrives 1.3 ps later than in 1.0, and the mean moved 3.1 ps; what moved the mean (the 126 new sinks on 34 leaves, their loads, or rerouted clock wires) was not traced.
+
+The own checks on the second version (``make signoff-eco1-own`` in the same pass):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Own check
+     - Result
+   * - approved cells, SLVT share (``check-cells`` on 1.1's ``6_final.v``)
+     - PASS: none off the list, 0 of 66,676 standard-cell instances SLVT (R 57,252, L 9,424)
+   * - scan flush of every chain (Icarus, gate level)
+     - PASS, 10 of 10 chains (eight ``clk_core`` chains of 941 or 942 flops, ``clk_axi`` 312, ``clk_tb`` 20), 2,140 shift cycles
+   * - four-state reset check
+     - PASS, 10 of 10 checked outputs known
+   * - ``clk_axi`` to ``clk_core`` latency at the exchange registers (R8)
+     - PASS: -10.5 ps at SS, -8.7 ps at FF (limit 30 ps; 1.0: -8.6 and -7.8 ps)
+   * - placed count against 1.0's count with the change (71,105 - 2,436 + 3,545 = 72,214)
+     - PASS: 72,732, 1.007 times, ceiling 3% over
+   * - release 1.0's stage databases (content digests)
+     - PASS, all eight
+   * - utilization, ECO form (1.0's placed figure with the change's cell area)
+     - FAIL: 53.7% of the L against the specification's 53.0% starting utilization: 1.0's placed 16,439.2 um2 (52.9%) and the change's +232.1 um2 (the final cells 17,296.2 um2 against 1.0's final 17,064.0 um2). The first version read 53.5% in this form. No cell was taken out to meet it.
+
+Every own check's bad input failed as it must (``make signoff-eco1-own-faults`` in the same pass), the new one of the utilization check's ECO form among them (a missing released placed database: ``FAIL utilization: could not run (no database at ...)``).
 
 One-buffer trial
 ----------------

@@ -14,12 +14,13 @@ The views committed under `views/` and the README, records and path excerpts cam
 A rebuild of 1.0's stages from a clean checkout of `ceb8204` (synthesis to the ECO stage, not the views, sign-off run or own checks) held the release run's content in every stage database, the final one included (`make release-1.0-check`, content digests in `runs/release-1.0.digest`; the files' bytes differ in the order of internal lists).
 The run record *Third pass: closure by cause* (under `runs/`) holds the run and every attempt that decided something, and `runs/signoff.csv` holds its figures.
 
-**Release 1.1 (ECO 1, oldest-first fill clears): not signed off.** The change is specified, reviewed, patched, tested, placed, routed and extracted, and its views are built, but it misses setup.
+**Release 1.1 (ECO 1, oldest-first fill clears): SIGNOFF PASS at `cre_eco1`; one own check (utilization) fails, so 1.1 is not yet released or tagged.**
 The RTL, testbench and model changes are patches in `eco/`; the bench's clear-order run fails on 1.0's RTL and passes on 1.1's.
-The netlist patch from 1.0's final database is proved against the 1.1 synthesis (2,809 cells out, 3,419 gates and 126 scan flops in, every reused net proved by SAT). Its cells are spread by the global placer around 1.0's fixed cells, repaired on placement parasitics (350 buffers), routed with every other wire in place (73 minutes to 0 violations) and filled; no 1.0 cell moved, and the LEF abstract equals 1.0's.
-On extracted parasitics, after 1.0's ECO stage, 52 write-candidate registers of `pin_table` miss setup at SS by up to 155.3 ps, and one SRAM write-data pin misses hold at FF by 5.5 ps: the repair before routing read +16.4 ps on placement parasitics, and the changed nets' routes took about 170 ps more. `signoff/pending` holds `cre_eco1:slack` with that cause; the next step is a repair round on the routed, extracted ECO.
-The figures come from `make signoff-eco1` at commit `bb128ec`, in a build folder that carried 1.0's databases (each proved equal in content to the release run's by `make release-1.0-check` at its start): synthesis, patch, placement, route, extraction and views. Its sign-off run failed LVS on n-wells cut off by the removed cells' holes; a fill step after the route was added (`dfa185c`, `8c86cb9`) and run on that routed database, and extraction, views, the sign-off run and the own checks were then run again from it. That run says **SIGNOFF OPEN cre_eco1 (not signed off): 29 passed; open: slack** (LVS, DRC, equivalence against the 1.1 synthesis, the gate-level bench, frozen ports, pins, pin order and outline, and the goals on cells moved, added and removed and nets rerouted all pass; excerpt in `runs/eco1-signoff.txt`). Of the own checks, utilization fails (55.5% on the final database against the 53% that the specification sets for placement; 1.0's final reads 55.0%), and the rest pass.
-The record *ECO 1: oldest-first fill clears* (under `runs/`) holds every attempt, the cause of the setup miss and the next steps.
+The netlist patch from 1.0's final database is proved against the 1.1 synthesis (2,436 cells out, 3,419 gates and 126 scan flops in, every reused net proved by SAT); cells that drove nothing in 1.0, the clock tree's dummy loads among them, stay.
+Its cells are spread by the global placer around 1.0's fixed cells and repaired before routing with 1.0's extraction on the unchanged nets and a calibrated estimate on the changed ones (518 cells); the changed nets are routed with every other wire in place (65 minutes to 0 violations at 14 threads) and the rows filled. No 1.0 cell moved, and the LEF abstract equals 1.0's byte for byte.
+On extracted parasitics after 1.0's ECO stage (30 threshold swaps), setup is +14.2 ps at SS and hold +1.3 ps at FF in sign-off.
+The figures come from `make signoff-eco1` of a clone of commit `5b51638` whose `build/` carried 1.0's stage databases (proved equal in content to the release run's by `make release-1.0-check` at its start); during its route the checkout moved to `e2b06c4`, which changes only the committed 1.1 Liberty models (to the ones this version builds) and documents. That run says **SIGNOFF PASS cre_eco1: 30 passed; not applicable: lock, antenna, levels, record** (lock is N/A only because the clone's folder has no lock folder beside it; `signoff run signoff/cre_eco1.toml --only lock` in the project passes). Every own check's bad input failed as it must; of the own checks, utilization fails in its ECO form (1.0's placed 52.9% with the change's cell area: 53.7% against the specification's 53%), and the rest pass.
+The first version of the ECO (2,809 cells removed, repair on placement parasitics) missed setup by 155.3 ps and hold by 5.5 ps; the record *ECO 1: oldest-first fill clears* (under `runs/`) gives its causes (the patch had also swept 373 clock-tree cells that drove nothing in 1.0, and the repair's last step and estimate were off) and every attempt.
 
 ## Targets and results
 
@@ -59,16 +60,16 @@ Release 1.1, on the ECO's patched copy (commit of this README):
 | Testbench runs, coverage | all pass, 90% | 12 of 12; coverage 3 of 3 items | `cre_eco1`, `--only` run above |
 | Mutants of the patched copy | 85% all, 70% control | 28 of 30 (93.3%), 19 of 20 (95%); survivor 23 in the new age logic is a listed miss (*ECO 1* record) | `signoff run signoff/cre_eco1.toml --only bench,mutants`, and CI |
 | Pipeline model | no error; 1.0 rules give the counterexample | 9 runs pass, 12 variants end as listed, `lowest_entry_first` and `fixed_bank_order` in the passed-over property | `make -C build/eco1/src/formal model model-variants` (4 threads) |
-| Netlist patch | equal to the 1.1 synthesis | every endpoint equal on a last draw of 4,096 patterns; 730 endpoints near the change and 1,814 reused nets proved by SAT | `make eco1-patch` |
-| 1.0 cells moved | none | 0; 38 resized in place by the repair before routing; 3,895 cells added (the patch's 3,545, the repair's 350), 2,809 removed | `make signoff-eco1` stages, `6_0_apply.log` and `6_0_route.log` |
-| Routing | no violation | 0 after 15 iterations of the detailed route (73 min, 14 threads, 31.2 GB), 2,778 of 1.0's nets and 3,895 new nets wired | same, `6_0_route.log` |
-| Setup, extracted, after 1.0's ECO stage | 0 or better | -155.3 ps at SS, 52 endpoints, all `pin_table` write candidates (TNS -3.31 ns); -213.7 ps before the stage's 312 threshold swaps | same, `6_0_eco.log`; sign-off `slack` of the first filled run |
-| Hold, extracted | 0 or better | -5.5 ps at FF on `g_estimator[3]`'s SRAM `wd_in[10]` (6 endpoints, -0.011 ns in all) | same |
-| LEF abstract | equal to 1.0's | equal byte for byte | `cmp views/cre.lef build/eco1/views/cre.lef`, sign-off `rebuilt` |
-| Sign-off of `cre_eco1` | SIGNOFF PASS | SIGNOFF OPEN, 29 passed; `slack` open (pending row `cre_eco1:slack`) | *ECO 1* record, Sign-off |
-| Port registers against `clk_core`'s mean latency | within 58.8 ps, no later than 1.0 | 53.5 ps at SS (1.0: 54.6 ps), no new flop on their leaves | same run (`clocks`, `port_skew`) |
-| Frozen layout and the ECO's goals | ports, pins, pin order, outline kept; cells moved 0, added at most 4,300, removed at most 2,809, nets rerouted at most 12,500 | all kept; 0, 3,895, 2,809, 9,407 (144 cells resized) | same run (`frozen`, `goals`); `--only frozen,goals -v` for the figures |
-| Own checks on 1.1 | pass | cells, scan flush, four-state reset, R8 latency (-9.8 ps SS, -8.1 ps FF), placed count (72,191 against 71,841 with the change) pass; utilization fails (55.5%, the 53% is a placement figure) | `make signoff-eco1-own` |
+| Netlist patch | equal to the 1.1 synthesis | every endpoint equal on a last draw of 4,096 patterns; 730 endpoints near the change and 1,814 reused nets proved by SAT; 2,436 cells out, 373 cells that drove nothing in 1.0 kept | `make eco1-patch` |
+| 1.0 cells moved | none | 0; 121 resized in place by the repair before routing; 4,063 cells added (the patch's 3,545, the repair's 518), 2,436 removed | `make signoff-eco1` stages, `6_0_apply.log` and `6_0_route.log` |
+| Routing | no violation | 0 after 30 iterations of the detailed route (65 min alone, 70 min beside other runs, 14 threads, 30.4 GB), 2,650 of 1.0's nets and 4,063 new nets wired | same, `6_0_route.log` |
+| Setup, sign-off | 0 or better in both modes at every corner | +14.2 ps at SS in the functional mode (selector 1's `bank_write_busy` to `candidate_older[0][1]`); -7.9 ps on the flow's extraction before 1.0's ECO stage, whose 30 threshold swaps closed it | same run (`slack`) |
+| Hold, sign-off | 0 or better in both modes at every corner | +1.3 ps at FF in both modes (`u_axi_regs.ind_write_data[57]` to predictor bank 1's SRAM `wd_in[57]`) | same run |
+| LEF abstract | equal to 1.0's | equal byte for byte | same run (`rebuilt`) |
+| Sign-off of `cre_eco1` | SIGNOFF PASS | SIGNOFF PASS, 30 passed | same run, excerpt in `runs/eco1-signoff.txt` |
+| Port registers against `clk_core`'s mean latency | within 58.8 ps; `s0_data` no later than in 1.0 | 56.1 ps at SS (1.0: 54.6 ps), now an early register (`u_predictor.u_sampler.queue_row[0][1]`) as the mean moved 3.1 ps later; `s0_data[15]` 53.7 ps after the mean (1.0: 54.5 ps); no new flop on their leaves; `clk_axi` 20.5 ps | same run (`clocks`, `port_skew`) |
+| Frozen layout and the ECO's goals | ports, pins, pin order, outline kept; cells moved 0, added at most 4,300, removed at most 2,436, nets rerouted at most 12,500 | all kept; 0, 4,063, 2,436, 9,441 (133 cells resized) | same run (`frozen`, `goals`); `--only frozen,goals -v` for the figures |
+| Own checks on 1.1 | pass | cells (0% SLVT), scan flush (10 of 10 chains), four-state reset, R8 latency (-10.5 ps SS, -8.7 ps FF), placed count (72,732 against 72,214 with the change), release 1.0's digests pass; utilization fails (53.7% in the ECO form against 53%) | `make signoff-eco1-own` in the same pass |
 
 The synthesized size is well above the planned 41,000 cells, because the timer tree alone takes about 20,000 cells at 48 slots. The slot count is at the lowest value the requirements allow.
 
@@ -101,7 +102,7 @@ From here an RTL change needs a reason from a report, a review or a failing test
 | `runs/` | the table of flow runs, the run records and path excerpts |
 | `sim/` | behavioural models of the SRAM macros with the LEF pins, and of the clock-gate cell for plain simulation |
 | `eco/` | the patches of release 1.1 (RTL, testbench and bench runs, pipeline model), applied by `make eco1-copy` to a copy under `build/eco1/src` |
-| `flow/eco1/` | the ECO's stages on 1.0's final database: netlist patch, placement, clock and scan joining, routing, content digests and the picture |
+| `flow/eco1/` | the ECO's stages on 1.0's final database: netlist patch, placement, clock and scan joining, repair, routing, fill, the repair round on the routed ECO, content digests and the picture |
 
 ## Tools
 
@@ -122,6 +123,7 @@ The project needs the installed ASAP7 kit and OpenROAD flow scripts (`$FLOW_HOME
 | `make count-by-kind` | placed instances of each database by the flow step that made them |
 | `make eco1-copy`, `make eco1-synth` | the patched copy of 1.1 and its synthesis with 1.0's settings |
 | `make eco1-patch`, `eco1-apply`, `eco1-route`, `eco1-finish`, `make eco1` | the netlist patch; its placement with the clock and scan joined and the repair before routing; its routing and fill (`eco1-fill`); extraction and the 1.0 ECO stage's repair; `eco1` runs them all |
+| `make eco1-round2` | a repair round on the routed ECO's own extraction, then its route, fill and finish (not part of `eco1`) |
 | `make eco1-fill-check` | the fill step on 1.0's final database, whose rows are full: it must find no gap |
 | `make eco1-views`, `make signoff-eco1` | the 1.1 views; the whole pass of 1.1 (1.0's database, checked or rebuilt, then the ECO, views, `signoff run signoff/cre_eco1.toml` and the own checks on its results) |
 | `make release-1.0-check` | the content digest of each of 1.0's stage databases against the release run's |
@@ -140,12 +142,13 @@ The project needs the installed ASAP7 kit and OpenROAD flow scripts (`$FLOW_HOME
 - CI (`.ci/run` with an empty HOME, in a fresh clone) passed in 1,294 s at the release, in 1,586 s at commit `ef0ff75` and in 1,222 s at `df11622`; `ef0ff75` adds the patched copy's lock, design, bench, coverage and mutants, against an aim of 20 minutes. It runs the flow through detailed placement, not global placement alone, because the floorplan check needs the legalized database. Its placed database equalled the release run's (the same sha1 in `3_5_place_dp.log`).
 - The equivalence proof that sets mutant 101 aside runs under a CPU-time limit. On a loaded machine it ended without a proof in two runs of `--only mutants`, which then counted the mutant as a survivor (control draw 19 of 20 either way).
 - With `scan_en` at 0, five chains end on flops without reset, so their `scan_out` is unknown after reset. The interface specification defines `scan_out` only in the shift mode; the four-state check watches it without counting it.
-- A waiting fill clear can be delayed by newer clears of its bank, because the free write cycle takes the lowest table entry (review table, case M3). Release 1.1 fixes it in its RTL patch, but its layout misses setup (above).
+- A waiting fill clear can be delayed by newer clears of its bank, because the free write cycle takes the lowest table entry (review table, case M3). Release 1.1 fixes it (above).
 - Mutant 23 of the patched copy (one entry's bank compare stuck at 1 in `older_in_bank`) survives the clear-order checks; the new check catches the same fault on every entry but not on one.
-- The ECO's candidate-register paths miss setup by 155.3 ps after routing, where the repair before routing read +16.4 ps on placement parasitics. The next step is a repair round on the routed, extracted ECO (buffers and sizes on the failing paths) and a route of the nets it changes, about an hour on this block (*ECO 1* record, Timing after the route). Hold misses 5.5 ps at FF on one SRAM write-data pin of estimator 3, whose net the ECO did not change; its cause has not been traced.
-- No `make signoff-eco1` has run from a clean checkout in one go. The 1.1 figures come from its stages in a folder that carried 1.0's databases, with the fill step added and the stages after the route run again (above). The ECO's stages take about two hours after 1.0's 4.9 hours, so a clean run needs a session of its own.
-- The utilization own check fails on 1.1 because it reads the final database, where the specification's 53% is a starting (placement) figure: 55.5% against 1.0's 55.0% on its own final database. A form that judges the ECO against 1.0's placed 52.9% plus the change's cell area is not written yet.
-- The sign-off record of 1.1's run was not kept in `runs/signoff.csv` (its line was lost with a reset of that build folder's copy); the figures are in `runs/eco1-signoff.txt`.
+- No `make signoff-eco1` has run from an empty `build/`: 1.0's stages (4.9 hours) were carried in the build folder of the 1.1 pass, as the ECO's whole pass allows, and proved equal to the release run's by content digest.
+- The utilization own check fails on 1.1: in its ECO form (1.0's placed figure, 52.9%, with the change's cell area, +232.1 um2) it reads 53.7% against the specification's 53% starting utilization. The patch's logic and the repair's 518 cells both add to it; no cell was taken out to meet it.
+- Hold at FF in sign-off is +1.3 ps on 1.1 (1.0: +4.5 ps), and the port register figure grew from 54.6 to 56.1 ps (limit 58.8): the mean latency of `clk_core`'s registers at SS moved 3.1 ps later (401.7 to 404.8 ps, with the 126 new flops among them; the cause was not traced further), so an early port register (`u_predictor.u_sampler.queue_row[0][1]`) now stands furthest from it; the `s0_data` registers stand 53.7 ps after it (1.0: 54.5 ps for `s0_data[15]`).
+- The repair before routing frees a released net for hold buffers where the new clock loads made its endpoint miss hold (two nets), so the ECO's reach includes released nets that its own loads upset.
+- `make eco1-round2`, a repair round on the routed ECO's own extraction, was tried only on the first version's database (it read +2.4 ps of setup before routing); its route was never run, and it is not part of the whole pass.
 - On this block any detailed route after an ECO covers the whole die, whatever the change: the one-buffer trial found 686 violations in its first iteration, took 76 minutes (6 threads) and rerouted 379 of 1.0's nets.
 - The ECO's placement picture does not mark the repair's buffers, whose names the flow's own repairs also use.
 - 1.0 has no spare cells, so any ECO, 1.1 included, changes the base layers and needs a full mask set. A later metal-only ECO needs spare cells placed in a base-layer release first.

@@ -30,7 +30,7 @@ Clocks and resets
    * - ``rst_core_n``, ``rst_axi_n``, ``rst_tb_n``
      - own clock
      - asynchronous, active low
-     - each passes a two-stage synchronizer and then acts synchronously
+     - each passes a synchronizer of its own clock and then acts synchronously, four stages for ``rst_core_n`` and two for the others
 
 A reset of one domain is applied for at least 8 cycles of its own clock.
 Every flip-flop of that domain then holds its reset value, and every pipeline and handshake of the domain is empty.
@@ -47,7 +47,7 @@ The reset may be released at any time relative to the other clocks.
        After release the engine writes every memory row to its initial contents (the sweep, 256 core cycles).
      - ``lookup_ready``, ``dma_ready``, ``fill_ready`` and ``timer_ready`` stay low until the sweep ends.
        ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` are low while the core is in reset or sweeping.
-       An AXI access that was accepted before the core reset took effect and still waits for the core ends with SLVERR.
+       Every access that the register file carries out while the core is in reset or sweeping, such as one accepted before the core reset took effect, ends with SLVERR and changes no register (a read returns 0).
    * - ``rst_axi_n``
      - Register file, including CTRL and the window registers, returns to reset values. Accesses in progress are dropped.
      - The core keeps running with the reset values of CTRL and the windows (hold off, predictor on).
@@ -107,8 +107,8 @@ One lookup per core cycle comes from the tag pipeline for every access, hit or m
      - quantized request length in 64-byte units, saturated at 127
 
 ``lookup_ready`` is high when the core has finished its sweep, CTRL.hold is 0, and the victim queue cannot overflow.
-The victim queue holds 8 victims.
-``lookup_ready`` is low in a cycle when the queued victims plus the misses in stages S0 to S4 could exceed 8 entries.
+The victim queue holds 8 victims, the one offered on ``victim_valid`` included.
+In the cycle after edge k, ``lookup_ready`` is high exactly while fewer than 8 of the misses accepted up to edge k wait for their victim transfer. The lookup offered in that cycle is not counted.
 With ``victim_ready`` held high, ``lookup_ready`` never drops for this reason.
 
 Victim out
@@ -167,6 +167,8 @@ A pin is never refused, so unpins always get through.
 - The pin table holds 32 pinned ways with a 6-bit pin count each.
   A pin of a way already in the table increments its count. A pin of a new way takes a free entry.
 - A pin that finds the table full, or its way's count at 63, increments the overflow count. While the overflow count is non-zero every miss returns none = 1.
+  A pin or unpin accepted at edge k that changes the overflow count acts on every victim decided after edge k+1.
+  The count saturates at 65,535, so the DMA engines must never hold more pins than the table and that count can record.
 - An unpin decrements the count of its entry and frees the entry at zero.
   An unpin that matches no entry decrements the overflow count if it is non-zero, and otherwise increments the UNPIN_ERRORS counter.
 - PIN_ENGINE holds, for each engine, the number of its pins minus its unpins, modulo 256.
@@ -202,6 +204,7 @@ A fill complete clears the way's pending bit and its reuse and hits fields.
 With ok = 1 it also sets the valid bit and stores rrpv. With ok = 0 it clears the valid bit and stores 7.
 The clear waits in a table of 16 entries until its set-state bank has a write cycle that no lookup uses, or until a lookup of its set reaches S4, which merges it into the row that it writes.
 ``fill_ready`` is high when the sweep has ended, CTRL.hold is 0 and the table has a free entry.
+After a fill complete of a way, the next fill complete of that way is allowed only once a victim of that way has been transferred.
 
 A way stays masked for victims until its clear has been written or merged.
 A fill complete accepted at edge k is seen by every victim of its set decided at edge k+2 or later, by the merge if not already written, and by none decided before.
@@ -283,9 +286,11 @@ Time count
 
 ``time_gray`` is a 16-bit Gray count from the NIC timebase, stepping by one count per ``clk_tb`` cycle at most.
 It is registered on ``clk_tb`` next to its pins, crossed into the core by a two-stage synchronizer on every bit, and converted to binary.
+A count registered at a ``clk_tb`` edge is taken as the core time at the fourth core edge after it, or at the fifth when a synchronizer resolves late.
 An alive flag, set in the timebase domain when ``rst_tb_n`` is high, crosses beside it.
 
 The core takes a sample as its new time only when the alive flag is high and the sample differs from the previous sample by 0 or +1.
+Counts are compared modulo 2^16, so a sample one below the previous one is not taken, and a taken time other than the last good time or that time plus one is a jump.
 Otherwise it holds the last good time and suspends expiry (STATUS.time_good is 0).
 The first time taken after a core reset starts the count. A later taken time that differs from the last good time by more than +1 is a jump: every armed slot is disarmed without counting an expiry, and TIME_JUMPS is incremented.
 The input budget of ``time_gray`` is 2.0 ns before the ``clk_tb`` edge.
@@ -294,8 +299,10 @@ AXI4-Lite register file
 -----------------------
 
 The register file runs on ``clk_axi`` with a 12-bit byte address and 32-bit data.
-It takes one access at a time, write or read. When both are offered in one cycle, the write goes first.
-Unused addresses read 0 and ignore writes, with an OKAY response. ``s_axi_wstrb`` enables the bytes of a write to a writable register.
+It takes one access at a time, write or read, in the order in which their addresses are accepted. The write data play no part, so a read whose address comes before a write's address goes first even if the write data came earlier. When a write address and a read address are offered in one cycle, the write goes first.
+Addresses that are not a multiple of 4 are unused. Unused addresses read 0 and ignore writes, with an OKAY response. Bits outside a register's fields read 0 and ignore writes.
+``s_axi_wstrb`` enables the bytes of a write to a writable register.
+A CTRL or WINDOW write takes effect at the ``clk_axi`` edge that raises its write response. The engine acts on it from the next core edge, so a lookup in flight may use the old or the new value of each CTRL field, and a lookup or fill can still be accepted at that edge after a write that sets CTRL.hold.
 Counters are 32 bits, saturate at all ones, are cleared by the core reset, and are set to zero by any write to them.
 
 .. list-table:: Registers
@@ -405,7 +412,7 @@ Counters are 32 bits, saturate at all ones, are cleared by the core reset, and a
      - IND_CMD
      - WO
      - 
-     - write 1 reads the row into IND_DATA, write 2 writes IND_DATA to the row
+     - write 1 reads the row into IND_DATA, write 2 writes IND_DATA to the row; reads 0
    * - 0x110 to 0x11C
      - IND_DATA0 to IND_DATA3
      - RW
@@ -438,6 +445,8 @@ Counters are 32 bits, saturate at all ones, are cleared by the core reset, and a
 
 An indirect command is carried out only while STATUS.idle is 1, and its write response comes after the memory access.
 Otherwise, or for a memory number above 10 or a row beyond the memory, the write to IND_CMD ends with SLVERR and nothing is accessed.
+A byte of IND_CMD whose strobe is low counts as 0, and any command other than 1 or 2 ends with SLVERR and accesses nothing.
+A read of a 64-bit memory sets IND_DATA2 and IND_DATA3 to 0.
 Idle means that CTRL.hold is 1, the core is ready, no lookup is in the pipeline, and the estimator, predictor, sampler and fill-clear queues are empty.
 Holding the engine therefore orders every indirect access after all earlier lookups and fills, and no race with the pipeline exists.
 
@@ -497,10 +506,13 @@ Lookup processing, in order of acceptance:
 The back-to-back case needs no stall. A lookup sees the set state written by every earlier lookup, and the estimate entry written by every earlier lookup whose update was not dropped.
 
 Estimator updates are queued 4 deep per bank and are written when the bank's memory port has a cycle that no read uses, the oldest first.
+The update of a lookup accepted at edge m joins its bank's queue at edge m+3 and is written no earlier than the cycle that follows.
 An update that finds its bank's queue full is dropped and counted in EST_DROP, even when the queue writes its oldest row in that cycle.
 So N lookups of one bank in N consecutive cycles, with the queue empty before, drop exactly N - 4 updates.
 Predictor training is queued 4 deep per bank in the same way and counted in PRED_DROP, and sampler events queue 4 deep and are counted in SAMPLE_DROP.
-Whether a lookup's insertion value sees training from the previous 16 cycles is free.
+A training update is applied by a read of its counter row and a write back at least two cycles later, each in a cycle in which no miss reads its predictor bank.
+It waits in the queue, neither dropped nor applied, for as long as misses read its bank in every cycle.
+A lookup sees a training update once it is written, and whether an insertion value sees training still in the queue is free.
 
 Estimator filters
 -----------------

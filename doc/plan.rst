@@ -113,9 +113,10 @@ A project script measures the difference, and the integration notes give both la
 The two clock ports also arrive over separate branches of the NIC tree.
 We allow 20 ps of arrival difference between ``clk_core`` and ``clk_axi`` at the ports, add it to the inter-clock uncertainty for setup and hold, and give it to the NIC integrator as a limit to check.
 
-Each reset passes a two-stage synchronizer and then acts synchronously, because no ASAP7 scan flop has an asynchronous reset.
+Each reset passes a synchronizer of its own clock and then acts synchronously, because no ASAP7 scan flop has an asynchronous reset.
+The core reset's synchronizer has four stages, and its second stage warns the register file two core cycles before the core logic is cleared. ``rst_axi_n`` and ``rst_tb_n`` pass two stages.
 Each domain's synchronized reset is ORed into the enable of every clock gate of that domain, so gated flops see the reset.
-A reset is held for at least 8 cycles of its own clock: 2 for the synchronizer, 1 for the synchronous clear, and margin for the AXI interlock, which must see the core-ready flag fall before the core logic is cleared.
+A reset is held for at least 8 cycles of its own clock. For the core that is 4 for the synchronizer, 1 for the synchronous clear, and margin for the AXI interlock, which must see the core-ready flag fall before the core logic is cleared. The two-stage domains need 3 of the 8.
 
 Modes are ``func`` and ``shift``. In ``shift`` every clock runs at 10 ns, ``scan_en`` is 1 and every clock gate is open through its test enable.
 

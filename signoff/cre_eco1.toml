@@ -113,7 +113,7 @@ model = ["sim/macros/fakeregfile_64x64.sv"]
 scheme = "reset"
 from = ["rst_core_n", "rst_axi_n", "rst_tb_n"]
 modes = ["func"]
-reason = "outside pins, each into the two-stage reset synchronizer of its own clock"
+reason = "outside pins, each into the reset synchronizer of its own clock (four stages on clk_core, two on clk_axi and clk_tb)"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -213,10 +213,11 @@ A free-cycle write and an S4 merge may apply the same clear in one cycle. The ne
 A lookup that merges a clear always writes its row, even when nothing else changed.
 A lookup accepted at edge k whose row changes (a hit that changes a field, a miss with a victim, or a merged clear) writes its set-state bank in the cycle from edge k+5 to k+6.
 A lookup that leaves its row unchanged leaves that cycle free, and so does a cycle with no lookup of the bank.
+A clear of its set written in the cycle from edge k+3 to k+4 is already in memory, so it is not merged and is no change for that lookup.
 One waiting clear is written in each cycle in which a waiting clear's bank is free.
 Every lookup of a set merges that set's waiting clears, so no victim ever sees a way masked by a clear that could have been written. A clear that waits holds a table entry, and ``fill_ready`` drops when all 16 are held.
 
-Which waiting clear a free cycle takes depends on the release.
+Which waiting clear a free cycle takes depends on the release, and so does the write of a row whose only change is an earlier clear.
 
 .. list-table::
    :header-rows: 1
@@ -226,6 +227,7 @@ Which waiting clear a free cycle takes depends on the release.
      - Rule
    * - 1.0
      - The free cycle takes the lowest table entry of the lowest-numbered free bank. A clear can wait for as long as newer clears of its bank take lower entries, or clears of lower banks keep arriving.
+       A lookup whose only change is a clear written in the cycle from edge k+3 to k+4 still writes its row, so that cycle is not free.
    * - 1.1
      - The free cycle takes the oldest waiting clear whose bank is free, over all four banks. Age is the order of acceptance at the fill port. A clear accepted at edge k is written or merged no later than the 16th free cycle of its bank after edge k+1.
 

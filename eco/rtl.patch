@@ -115,3 +115,16 @@
    always_ff @(posedge clk) begin
      for (int bank = 0; bank < 4; bank++) begin
        candidate_index[bank] <= candidate_index_next[bank];
+--- a/rtl/victim_select.sv
++++ b/rtl/victim_select.sv
+@@ -277,7 +277,9 @@
+       end
+     end
+ 
+-    row_changed = (|apply_clear) | (s4_hit ? hit_changed : ~none);
++    // A clear written during S3 is in memory already, so only the merged
++    // clears count as a change; the row before them is compared.
++    row_changed = (|s4_clear_mask) | (s4_hit ? hit_changed : ~none);
+   end
+ 
+   // DECISION OUT

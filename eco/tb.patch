@@ -1,6 +1,6 @@
 --- a/tb/cre_tb_bench.sv
 +++ b/tb/cre_tb_bench.sv
-@@ -3989,10 +3989,453 @@
+@@ -3989,10 +3989,591 @@
          end
      endtask
  
@@ -442,6 +442,143 @@
 +                 written);
 +    endtask
 +
++    // A clear written in the free cycle just before a lookup of its set reaches S4 is not merged
++    // by that lookup. A hit that then changes no field leaves its own write cycle free, and a
++    // second waiting clear of the bank must go in it. Bank 1 is written in every cycle but one
++    // gap, which writes the clear of set X (sets[0]). The hit of X two edges after the gap changes
++    // nothing, so its cycle writes the clear of set Y (sets[1]).
++    task clear_order_unchanged_hit();
++      localparam int BANK = 1;
++      localparam int GAP = 16;              // edges after the origin
++      localparam int HIT = GAP + 2;
++      localparam int FILL = GAP + 4;        // the fill of X, that of Y one edge later
++      localparam int HIT_WAY = 3;
++      localparam logic [31:0] CTRL_FIXED = 32'h0000_0008;   // predictor and sampler off, insertion value 2
++      logic [31:0] saved_ctrl;
++      logic [15:0] victim;
++      int sets [2];
++      int ways [2];
++      longint fill_edges [2];
++      int gap_set;
++      int count;
++      int probed;
++      int waiting [$];
++      longint origin;
++      longint start;
++      longint read_edge;
++      bit timed;
++      set_phase("clear_order_unchanged_hit");
++      saved_ctrl = ctrl_reg;
++      set_ctrl(CTRL_FIXED);
++      cycles(CTRL_LAG);
++      set_fill_check(1'b0);
++      sets[0] = order_set(BANK);
++      sets[1] = order_set(BANK);
++      gap_set = order_set(3);
++
++      // way 3 of X ends with rrpv 0, reuse 1 and hits 3
++      set_phase("three hits of set X way 3, then a miss of X and of Y");
++      repeat (3)
++        send_lookup(hit(sets[0], HIT_WAY));
++      send_lookup(miss(sets[0]));
++      send_lookup(miss(sets[1]));
++      wait_victims();
++      cycles(8);
++      for (int i = 0; i < 2; i++) begin
++        victim = victim_log[victim_log.size() - 2 + i].data;
++        ways[i] = int'(victim[11:9]);
++        if (int'(victim[8:0]) != sets[i] || victim[12] || (i == 0 && ways[i] == HIT_WAY)) begin
++          fail($sformatf("clear order: the miss of set %0d gave victim %04h, expected a way other than %0d of its set",
++                         sets[i], victim, HIT_WAY));
++          clear_order_drain("clear order of an unchanged hit");
++          set_ctrl(saved_ctrl);
++          cycles(CTRL_LAG);
++          return;
++        end
++      end
++
++      // Edge origin + t takes what is pushed at the tick of edge origin + t - 1
++      set_phase("bank 1 written in every cycle but one, an unchanged hit of X and fills of X and Y after the gap");
++      busy_start(BANK);
++      busy_cycles(12);
++      origin = edge_now;
++      timed = lookup_queue.size() == 0;
++      for (int t = 1; t <= FILL + 1 && !finished; t++) begin
++        if (t == GAP)
++          stream.push_front(hit(gap_set, 0));
++        if (t == HIT)
++          stream.push_front(hit(sets[0], HIT_WAY));
++        if (t == FILL) begin
++          offer_fill(fill_word(sets[0], ways[0], 1'b1, 2));
++          offer_fill(fill_word(sets[1], ways[1], 1'b1, 2));
++        end
++        busy_cycles(1);
++        if (edge_now != origin + t || lookup_queue.size() != 0 || last_lookup_edge != edge_now)
++          timed = 1'b0;
++        if (t >= FILL) begin
++          if (fill_queue.size() != FILL + 1 - t || last_fill_edge != edge_now)
++            timed = 1'b0;
++          fill_edges[t - FILL] = last_fill_edge;
++        end
++      end
++      if (!timed) begin
++        fail($sformatf("clear order: the unchanged-hit case lost its timing after edge %0d (a lookup in every cycle and fills taken at edges %0d and %0d were planned)",
++                       origin, origin + FILL, origin + FILL + 1));
++        clear_order_drain("clear order of an unchanged hit");
++        set_ctrl(saved_ctrl);
++        cycles(CTRL_LAG);
++        return;
++      end
++
++      // The gap frees the cycle from origin + GAP + 5 for the clear of X, and the hit's cycle from
++      // origin + HIT + 5 is free for the clear of Y.
++      set_phase("both clears written while bank 1 stays busy");
++      while (edge_now < origin + HIT + 6 + REG_LAG && !finished)
++        busy_cycles(1);
++      read_waiting(count, start);
++      read_edge = start;
++      if (count == 0) begin
++        busy_cycles(24);
++        read_waiting(count, start);
++        read_edge = start;
++      end
++      if (count == 0) begin
++        $display("clear order: the hit of set %0d way %0d at edge %0d changed nothing and left its write cycle free for the clear of set %0d way %0d",
++                 sets[0], HIT_WAY, origin + HIT, sets[1], ways[1]);
++        clear_order_drain("clear order of an unchanged hit");
++        set_ctrl(saved_ctrl);
++        cycles(CTRL_LAG);
++        return;
++      end
++
++      // A lookup of a set merges its waiting clear, so the count shows which clear waited
++      probed = count;
++      for (int i = 1; i >= 0 && probed > 0; i--) begin
++        int after;
++        stream.push_front(hit(sets[i], i == 0 ? HIT_WAY : (ways[i] + 1) % 8));
++        busy_cycles(REG_LAG + 8);
++        read_waiting(after, start);
++        if (after < probed)
++          waiting.push_back(i);
++        probed = after;
++      end
++      if (waiting.size() == 0)
++        fail($sformatf("clear order: the hit of set %0d way %0d at edge %0d changed nothing, yet %0d clears of bank %0d still waited at the read from edge %0d, and neither the clear of set %0d way %0d nor that of set %0d way %0d was merged by a later hit of its set",
++                       sets[0], HIT_WAY, origin + HIT, count, BANK, read_edge, sets[0], ways[0], sets[1], ways[1]));
++      foreach (waiting[i])
++        if (waiting[i] == 1)
++          fail($sformatf("clear order: the hit of set %0d way %0d at edge %0d changed nothing, the clear of its set (taken at edge %0d) having been written in the free cycle of the gap at edge %0d, yet the hit kept its write cycle: the clear of set %0d way %0d, taken at edge %0d, still waited at the read from edge %0d while bank %0d stayed busy (PINS_USED shows %0d waiting)",
++                         sets[0], HIT_WAY, origin + HIT, fill_edges[0], origin + GAP, sets[1], ways[1],
++                         fill_edges[1], read_edge, BANK, count));
++        else
++          fail($sformatf("clear order: the clear of set %0d way %0d, taken at edge %0d, was neither written in the free cycle of the gap at edge %0d nor merged by the hit of set %0d way %0d at edge %0d, and still waited at the read from edge %0d (PINS_USED shows %0d waiting)",
++                         sets[0], ways[0], fill_edges[0], origin + GAP, sets[0], HIT_WAY, origin + HIT,
++                         read_edge, count));
++      clear_order_drain("clear order of an unchanged hit");
++      set_ctrl(saved_ctrl);
++      cycles(CTRL_LAG);
++    endtask
++
      task test_races();
        set_phase("test_races");
        bring_up();
@@ -450,11 +587,12 @@
 +        clear_order_bank();
 +        clear_order_banks();
 +        clear_order_free_bank();
++        clear_order_unchanged_hit();
 +      end
        race_protection();
        race_bursts();
        race_busy_bank();
-@@ -5032,6 +5475,7 @@
+@@ -5032,6 +5613,7 @@
        void'($value$plusargs("test=%s", test_name));
        void'($value$plusargs("seed=%d", seed));
        verbose = $test$plusargs("verbose");

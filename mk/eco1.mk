@@ -235,8 +235,10 @@ signoff-eco1:
 
 # THE NEW TEST ON 1.0
 # The clear-order run on release 1.0's RTL, with only the testbench patch applied, must fail and
-# name a clear that was passed over.
+# name a clear that was passed over and a hit that kept the write cycle of an unchanged row.
 ECO1_OLD_SRC = $(ECO1_DIR)/src-1.0
+# The run's own log: the compiled bench holds the message texts too.
+ECO1_OLD_LOG = 'build/signoff/eco1-bench-1.0/bench/run.test=races,seed=2,clear_order.log'
 
 .PHONY: eco1-bench-1.0
 
@@ -249,7 +251,8 @@ eco1-bench-1.0:
 	sed 's|build/eco1/design.json|build/eco1/design-1.0.json|' $(ECO1_CONFIG) > $(ECO1_DIR)/cre_eco1_rtl10.toml
 	signoff run $(ECO1_DIR)/cre_eco1_rtl10.toml --only bench --out build/signoff/eco1-bench-1.0 -j 4 \
 	  > $(ECO1_DIR)/bench-1.0.log 2>&1; status=$$?; tail -5 $(ECO1_DIR)/bench-1.0.log; \
-	  test $$status -ne 0 && grep -rq "clear order: .*passed over" build/signoff/eco1-bench-1.0
+	  test $$status -ne 0 && grep -q "^ERROR edge [0-9]*: clear order: .*passed over" $(ECO1_OLD_LOG) && \
+	  grep -q "^ERROR edge [0-9]*: clear order: .*changed nothing.*kept its write cycle" $(ECO1_OLD_LOG)
 	@echo "eco1-bench-1.0: the clear-order run fails on release 1.0's RTL as expected"
 
 # TRIAL

@@ -518,3 +518,38 @@ That is why ``make release-1.0-check`` compares content (instances with master, 
 A first version of the digest read the wire length through ``getLength``, which reads as a pointer in Tcl, so the routed stages differed from session to session; it now reads ``length``.
 
 The views, the sign-off run and the own checks of 1.0 were not run again on the rebuild, so its sign-off figures remain those of the stage-by-stage release run. The rebuild's build folder stays on the machine for the 1.1 pass to carry 1.0's stages on.
+
+Unchanged rows
+--------------
+
+After the second version's sign-off, a case was found in which the patched RTL breaks the 1.1 bound.
+A lookup's S4 row takes a clear of its set that the free write cycle wrote while the lookup was in S3 (``late_clear_way`` in ``victim_select``), because the memory read of that cycle returns the old row.
+That clear is already in memory, and the lookup does not merge it, but ``row_changed`` counted it as a change, so a hit that changed nothing else still wrote its row and took its bank's cycle.
+With the bank written in every other cycle, a second waiting clear of the bank lost that cycle and kept waiting for as long as the bank stayed busy.
+``victim_select`` is the same in 1.0 and in the earlier patch, so both behave so. The pipeline model already compares with the row before merged clears and with the last cycle's clear applied (protocol models, Findings and decisions, rule 3), so the model and its runs are unchanged and were not run again.
+
+The fix is one line in the RTL patch: ``row_changed`` counts only the merged clears (``s4_clear_mask``).
+The interface specification (Fill complete) now says that such a clear is no change for the lookup, and marks 1.0's extra write in the release table.
+
+The clear-order run gains ``clear_order_unchanged_hit``: bank 1 is written in every cycle but one gap (a bank 3 hit at edge 16 from its origin), a hit of set X that changes nothing comes at edge 18, and fills of X and Y (both bank 1) are taken at edges 20 and 21. The gap's cycle writes X's clear, the hit's cycle must write Y's, and PINS_USED must read no waiting clear from edge 36 on while bank 1 stays busy.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - Run
+     - Result
+   * - earlier 1.1 patch
+     - ``signoff run signoff/cre_eco1.toml --only bench`` in a separate clone
+     - FAIL, 16 of 17 items: ``clear order: the hit of set 501 way 3 at edge 2244 changed nothing, ... yet the hit kept its write cycle: the clear of set 497 way 0, taken at edge 2247, still waited at the read from edge 2262 while bank 1 stayed busy (PINS_USED shows 1 waiting)``; the other three order checks pass
+   * - release 1.0 with the testbench patch only
+     - ``make eco1-bench-1.0``
+     - FAIL as required, seven errors, all of the order checks, the new one among them (``the hit of set 501 way 3 at edge 1730 changed nothing ... kept its write cycle``)
+   * - current 1.1 patch (``f645093``)
+     - ``signoff run signoff/cre_eco1.toml --only lock,design,bench,coverage``, then ``--only mutants``
+     - PASS: bench 17 of 17 (the clear-order run 1.6 s against the 40 s limit), coverage 3 of 3; mutants 28 of 30 (93.3%) and 19 of 20 (95%), survivors 8, 23 and 101 as before
+
+``make eco1-bench-1.0`` used to search the whole bench folder for the passed-over message, and the compiled bench holds the message texts, so that search matched whatever the run printed.
+It now reads the run's own log and needs both messages; on the current patch's log the same search fails, as it must.
+
+The layout of the second version (sections above) was built from the earlier patch, so its netlist lacks this fix.

@@ -14,7 +14,9 @@ The views committed under `views/` and the README, records and path excerpts cam
 A rebuild of 1.0's stages from a clean checkout of `ceb8204` (synthesis to the ECO stage, not the views, sign-off run or own checks) held the release run's content in every stage database, the final one included (`make release-1.0-check`, content digests in `runs/release-1.0.digest`; the files' bytes differ in the order of internal lists).
 The run record *Third pass: closure by cause* (under `runs/`) holds the run and every attempt that decided something, and `runs/signoff.csv` holds its figures.
 
-**Release 1.1 (ECO 1, oldest-first fill clears): SIGNOFF PASS at `cre_eco1`; one own check (utilization) fails, so 1.1 is not yet released or tagged.**
+**Release 1.1 (ECO 1, oldest-first fill clears): the RTL patch changed after its sign-off, and the layout of the current patch has not been signed off; 1.1 is not released or tagged.**
+The current patch (commit `f645093`) also keeps the write cycle of an unchanged row free when the only clear of its set was written in the cycle before the lookup's S4, as the interface specification (Fill complete) states. The earlier patch and release 1.0 wrote such a row, which could hold a second waiting clear of a busy bank past the 16-free-cycle bound; the bench's clear-order run now checks it (`clear_order_unchanged_hit`), and fails on both of them.
+The sign-off figures in this section and in the 1.1 table are those of the earlier patch (the second version of the ECO), which said SIGNOFF PASS at `cre_eco1` with one own check (utilization) failing.
 The RTL, testbench and model changes are patches in `eco/`; the bench's clear-order run fails on 1.0's RTL and passes on 1.1's.
 The netlist patch from 1.0's final database is proved against the 1.1 synthesis (2,436 cells out, 3,419 gates and 126 scan flops in, every reused net proved by SAT); cells that drove nothing in 1.0, the clock tree's dummy loads among them, stay.
 Its cells are spread by the global placer around 1.0's fixed cells and repaired before routing with 1.0's extraction on the unchanged nets and a calibrated estimate on the changed ones (518 cells); the changed nets are routed with every other wire in place (65 minutes to 0 violations at 14 threads) and the rows filled. No 1.0 cell moved, and the LEF abstract equals 1.0's byte for byte.
@@ -51,14 +53,14 @@ The first version of the ECO (2,809 cells removed, repair on placement parasitic
 | LVS, equivalence, gate-level bench, parasitics, SDC, crossings | pass | pass | release sign-off run |
 | Protocol and pipeline models | no error | 8 configurations pass, largest 4.4M states | `make -C formal model` (outside CI, not rerun for the release) |
 
-Release 1.1, on the ECO's patched copy (commit of this README):
+Release 1.1, on the ECO's patched copy; the rows from the netlist patch on are the earlier patch's (second version, `make signoff-eco1` of `5b51638`):
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clear order (interface specification, Fill complete, release 1.1) | oldest first, at most 16 free cycles | 32 clears of bank 2 written oldest first, the longest after 16 free cycles; bank 3 clears ahead of newer clears of banks 0 to 2 | bench `+test=races +seed=2 +clear_order`, `signoff run signoff/cre_eco1.toml --only lock,design,bench,coverage` |
-| The same run on 1.0's RTL | must fail | fails, naming the passed-over clears (six errors, all of this check) | `make eco1-bench-1.0` |
+| Clear order (interface specification, Fill complete, release 1.1) | oldest first, at most 16 free cycles; an unchanged row leaves its cycle free | 32 clears of bank 2 written oldest first, the longest after 16 free cycles; bank 3 clears ahead of newer clears of banks 0 to 2; an unchanged hit two edges after a one-cycle gap left its cycle to the second clear | bench `+test=races +seed=2 +clear_order`, `signoff run signoff/cre_eco1.toml --only lock,design,bench,coverage` at `f645093` |
+| The same run on 1.0's RTL, and on the earlier patch | must fail | 1.0: fails, naming the passed-over clears and the unchanged hit that kept its write cycle (seven errors, all of this check); earlier patch: fails on the unchanged hit only | `make eco1-bench-1.0`; the earlier patch by hand |
 | Testbench runs, coverage | all pass, 90% | 12 of 12; coverage 3 of 3 items | `cre_eco1`, `--only` run above |
-| Mutants of the patched copy | 85% all, 70% control | 28 of 30 (93.3%), 19 of 20 (95%); survivor 23 in the new age logic is a listed miss (*ECO 1* record) | `signoff run signoff/cre_eco1.toml --only bench,mutants`, and CI |
+| Mutants of the patched copy | 85% all, 70% control | 28 of 30 (93.3%), 19 of 20 (95%); survivor 23 in the new age logic is a listed miss (*ECO 1* record) | `signoff run signoff/cre_eco1.toml --only mutants` at `f645093`, and CI |
 | Pipeline model | no error; 1.0 rules give the counterexample | 9 runs pass, 12 variants end as listed, `lowest_entry_first` and `fixed_bank_order` in the passed-over property | `make -C build/eco1/src/formal model model-variants` (4 threads) |
 | Netlist patch | equal to the 1.1 synthesis | every endpoint equal on a last draw of 4,096 patterns; 730 endpoints near the change and 1,814 reused nets proved by SAT; 2,436 cells out, 373 cells that drove nothing in 1.0 kept | `make eco1-patch` |
 | 1.0 cells moved | none | 0; 121 resized in place by the repair before routing; 4,063 cells added (the patch's 3,545, the repair's 518), 2,436 removed | `make signoff-eco1` stages, `6_0_apply.log` and `6_0_route.log` |

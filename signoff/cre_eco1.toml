@@ -27,24 +27,24 @@ reason = "release 1.1 is a functional ECO on release 1.0's final database, hande
 figure = "cells_moved"
 max = 0
 
-# The patch adds 3,545 cells (3,419 gates, 126 scan flops); the repair before routing may add up
-# to one buffer for every five of them (the first run of the record added 350, the second 514).
+# The patch adds 3,848 cells (3,722 gates, 126 scan flops); the repair before routing may add up
+# to one buffer for every five of them (the runs of the record added 350, 514 and 587).
 [[goal]]
 figure = "cells_added"
-max = 4300
+max = 4650
 
-# Only the 2,436 cells that the patch leaves driving nothing go (cells that drove nothing in 1.0,
+# Only the 2,518 cells that the patch leaves driving nothing go (cells that drove nothing in 1.0,
 # the clock tree's dummy loads among them, stay); the repair stops on the removal of any released
 # cell.
 [[goal]]
 figure = "cells_removed"
-max = 2436
+max = 2518
 
-# The 6,238 nets that gain, lose or change a pin, and the neighbours that the detailed router
-# rips up beside them: at most twice the changed nets, under a fifth of the block's nets.
+# The 6,951 nets that gain, lose or change a pin, and the neighbours that the detailed router
+# rips up beside them: at most twice the changed nets, about a fifth of the block's nets.
 [[goal]]
 figure = "nets_rerouted"
-max = 12500
+max = 14000
 
 # MODES
 [[mode]]

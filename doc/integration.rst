@@ -184,11 +184,12 @@ Release 1.1
 
 Release 1.1 changes one rule of the block's behaviour: among waiting fill clears, a free write cycle takes the oldest clear whose bank is free, and a clear is written or merged no later than the 16th free cycle of its bank (interface specification, Fill complete).
 No victim changes, because every lookup merges its set's waiting clears. What changes is how long a clear holds a table entry, so ``fill_ready`` can drop less often under fills that keep arriving for one bank.
+A lookup whose only change is a clear of its set written in the cycle before its S4 no longer writes its row, so that cycle is free for another clear; release 1.0 writes it (interface specification, Fill complete, release table).
 
 It is built as an ECO on release 1.0's layout, so its pins, pin order and outline are 1.0's, and its LEF abstract is to equal ``views/cre.lef``; the Liberty models, netlists, SPEF, hand-off SDC and GDS are to be rebuilt.
 1.0 has no spare cells, so the ECO adds and removes cells and needs a full mask set. A later metal-only change needs spare cells placed in a base-layer release first.
 
-Release 1.1's whole pass says SIGNOFF PASS at ``cre_eco1`` (setup +14.2 ps at SS, hold +1.3 ps at FF in both modes); one of the project's own checks, utilization, fails, and the README gives the state and the run. Its LEF abstract equals 1.0's byte for byte, and its Liberty models are in ``views/1.1/`` (run record *ECO 1: oldest-first fill clears*, Second version).
+Release 1.1's whole pass says SIGNOFF PASS at ``cre_eco1`` (setup +15.7 ps at SS, hold +4.9 ps at FF in both modes); one of the project's own checks, utilization, fails, and the README gives the state and the run. Its LEF abstract equals 1.0's byte for byte, and its Liberty models are in ``views/1.1/`` (run record *ECO 1: oldest-first fill clears*, Layout of the current patch).
 Its clock tree is 1.0's but for the 34 leaves that take the new flops: the clock's latest tree path in the SS model is 477.2 ps against 1.0's 476.6 ps, and the port registers' place against the clock's mean latency is given in the README.
 The new flops of 1.1 (126) sit on 34 leaves of the ungated ``clk_core`` tree and in the eight ``clk_core`` scan chains, which grow from 925 or 926 flops to 941 or 942.
-The top stays on release 1.0's views until 1.1 is released, and then takes the 1.1 Liberty models; the LEF abstract and the pins stay. The port registers of ``clk_core`` stand at most 56.1 ps from the clock's mean latency at SS (1.0: 54.6 ps, limit 58.8 ps), and hold inside the block is +1.3 ps at FF (1.0: +4.5 ps), so the top's margin for flat effects on hold inside the block is smaller than with 1.0.
+The top stays on release 1.0's views until 1.1 is released, and then takes the 1.1 Liberty models; the LEF abstract and the pins stay. The port registers of ``clk_core`` stand at most 55.7 ps from the clock's mean latency at SS (1.0: 54.6 ps, limit 58.8 ps), and hold inside the block is +4.9 ps at FF (1.0: +4.5 ps).

@@ -172,3 +172,25 @@ Cells are standard-cell instances, macros aside.
      - 8,916 cells (sign-off)
      - +4,063 (518 of them the repair's), -2,436
      - :doc:`eco1`
+   * - release 1.0 rebuilt (``make release-1.0``)
+     - ``01b1cba`` (1.0's locked files)
+     - synthesis to 1.0's ECO stage, on a new machine with an empty build folder (2 h)
+     - as the release run
+     - as the release run
+     - as the release run
+     - 0
+     - 0 (27,166, 4,478, 3,345, ... 0)
+     - as the release run
+     - every stage's content digest equal to the release run's
+     - :doc:`eco1`
+   * - eco1, current RTL patch (``make signoff-eco1``)
+     - ``d6de163``, goals of ``aebf4c4``, sign-off run at ``de6fd81``
+     - patch with the unchanged-row fix, repair, detailed route (43 min), fill, extraction, 1.0's ECO stage, views, sign-off, own checks
+     - -3.7; +15.7 after the ECO stage (sign-off +15.7)
+     - -0.006; 0
+     - +1.3 (flow, FF); +4.9 (sign-off, FF)
+     - 0
+     - 0
+     - 8,926 cells (sign-off)
+     - +4,435 (587 of them the repair's), -2,518
+     - :doc:`eco1`

@@ -553,3 +553,85 @@ The clear-order run gains ``clear_order_unchanged_hit``: bank 1 is written in ev
 It now reads the run's own log and needs both messages; on the current patch's log the same search fails, as it must.
 
 The layout of the second version (sections above) was built from the earlier patch, so its netlist lacks this fix.
+
+Layout of the current patch
+---------------------------
+
+The machine came up with an empty build folder, so a clone of ``01b1cba`` rebuilt 1.0's stages (``make release-1.0``, 8 threads and 14 for the route, 2 h): every stage database's content digest equals the release run's, and the detailed route went through the release run's violation counts (27,166, 4,478, 3,345, and so on to 0).
+``make signoff-eco1`` then ran in the same folder at ``d6de163`` (the first start stopped at the patch for want of ``python-sat`` on the new machine; it was installed from PyPI and the pass started again); the checkout moved to ``aebf4c4`` during the route, which sets the goals from this cone, and to ``de6fd81`` before the sign-off run, which commits this version's Liberty models.
+The stages are the second version's, unchanged:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Second version (earlier patch)
+     - Current patch
+   * - netlist patch
+     - 3,419 gates and 126 flops in, 2,436 cells out; 1,814 reuses proved
+     - 3,722 gates and 126 flops in, 2,518 cells out, 396 pins reconnected; converged in six rounds, 1,813 reuses proved, 95 refuted, none undecided; 0 endpoints differ on the last draw
+   * - repair before routing (calibrated estimate, SS and FF)
+     - +11.9 ps setup, +0.3 ps hold, 518 cells
+     - -558.6 ps setup on the estimate before it, then +12.3 ps setup and +0.3 ps hold, 587 cells, 73 released cells resized in place, 16 held at their own master, hold buffers on 2 released nets
+   * - nets to route
+     - 6,238
+     - 6,951
+   * - detailed route, 14 threads
+     - 65 min, 30.4 GB
+     - 43 min, 29.9 GB; 16,363, 3,382, 2,636, 385, 71, 17, 17 and 0 violations
+   * - against 1.0's database
+     - added 4,063, removed 2,436, moved 0, resized 121, 1.0 nets rerouted 2,650
+     - added 4,435, removed 2,518, moved 0, resized 73, 1.0 nets rerouted 2,818; fill 1,679 gaps, 2,531 cells
+   * - flow extraction, then 1.0's ECO stage
+     - -7.9 ps, then +14.2 ps after 30 LVT swaps; hold +0.7 ps
+     - -3.7 ps, then +15.7 ps after 19 LVT swaps; hold +1.3 ps
+
+The goals follow the cone (``signoff/cre_eco1.toml``): cells added at most 4,650 (the patch's 3,848 and up to one repair cell for every five), cells removed at most 2,518, nets rerouted at most 14,000 (twice the 6,951 changed nets).
+
+The first sign-off run inside ``make signoff-eco1`` was stopped after about five minutes: its ``rebuilt`` check compares the built models with ``views/1.1``, which still held the earlier patch's.
+This version's models were committed (``de6fd81``, by ``make eco1-views-update``) and ``make signoff-eco1-run`` ran again in the same folder, alone, while the own checks of the pass ran beside it.
+**SIGNOFF PASS cre_eco1: 30 passed; not applicable: lock, antenna, levels, record** (14:57, 19 minutes at 8 jobs; excerpt in ``runs/eco1-signoff.txt``). Lock is N/A only because that folder has no lock folder beside it; ``signoff run signoff/cre_eco1.toml --only lock`` in the project passes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off)
+     - 1.0
+     - second version
+     - current patch
+   * - setup, SS, functional
+     - +12.8 ps
+     - +14.2 ps
+     - +15.7 ps (selector 0's ``forward_recent`` to ``s5_row[53]``)
+   * - hold, FF
+     - +4.5 ps
+     - +1.3 ps
+     - +4.9 ps (estimator 2 slot-data link)
+   * - ``port_skew`` ``clk_core`` SS (mean)
+     - 54.6 ps (401.7 ps)
+     - 56.1 ps (404.8 ps)
+     - 55.7 ps (404.7 ps), ``queue_row[0][1]`` of the sampler on the early side
+   * - clock-pin slew, TT
+     - 26.6 ps
+     - not read
+     - 40.1 ps, ``u_pin_table.clear_older[0][85]``
+   * - worst signal slew, SS
+     - 0.315 ns
+     - 0.305 ns
+     - 0.315 ns
+   * - IR drop VDD / VSS
+     - 1.88% / 2.62%
+     - 1.88% / 2.62%
+     - 1.88% / 2.62%
+   * - power, TT workload
+     - 65.25 mW
+     - 65.54 mW
+     - 65.55 mW
+   * - cells added, removed, 1.0 nets rerouted (goal figures)
+     - 
+     - 4,063, 2,436, 9,441
+     - 4,435, 2,518, 10,057
+
+The own checks in the same pass: cells PASS (0 of 66,966 SLVT), scan flush PASS (10 of 10 chains, 2,140 shift cycles), four-state reset PASS (10 of 10), R8 PASS (-10.9 ps at SS, -8.9 ps at FF), placed count PASS (73,022 against 72,435 with the change), release 1.0's digests PASS, and utilization FAIL in its ECO form (53.7% against 53%), as with the second version.
+Every own check's bad input failed as it must (``signoff-eco1-own-faults``, all eight).
+The clock-pin slew of 40.1 ps sits on a new age flop of ``pin_table``; it was read from the report and its leaf was not traced.

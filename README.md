@@ -14,14 +14,13 @@ The views committed under `views/` and the README, records and path excerpts cam
 A rebuild of 1.0's stages from a clean checkout of `ceb8204` (synthesis to the ECO stage, not the views, sign-off run or own checks) held the release run's content in every stage database, the final one included (`make release-1.0-check`, content digests in `runs/release-1.0.digest`; the files' bytes differ in the order of internal lists).
 The run record *Third pass: closure by cause* (under `runs/`) holds the run and every attempt that decided something, and `runs/signoff.csv` holds its figures.
 
-**Release 1.1 (ECO 1, oldest-first fill clears): the RTL patch changed after its sign-off, and the layout of the current patch has not been signed off; 1.1 is not released or tagged.**
-The current patch (commit `f645093`) also keeps the write cycle of an unchanged row free when the only clear of its set was written in the cycle before the lookup's S4, as the interface specification (Fill complete) states. The earlier patch and release 1.0 wrote such a row, which could hold a second waiting clear of a busy bank past the 16-free-cycle bound; the bench's clear-order run now checks it (`clear_order_unchanged_hit`), and fails on both of them.
-The sign-off figures in this section and in the 1.1 table are those of the earlier patch (the second version of the ECO), which said SIGNOFF PASS at `cre_eco1` with one own check (utilization) failing.
-The RTL, testbench and model changes are patches in `eco/`; the bench's clear-order run fails on 1.0's RTL and passes on 1.1's.
-The netlist patch from 1.0's final database is proved against the 1.1 synthesis (2,436 cells out, 3,419 gates and 126 scan flops in, every reused net proved by SAT); cells that drove nothing in 1.0, the clock tree's dummy loads among them, stay.
-Its cells are spread by the global placer around 1.0's fixed cells and repaired before routing with 1.0's extraction on the unchanged nets and a calibrated estimate on the changed ones (518 cells); the changed nets are routed with every other wire in place (65 minutes to 0 violations at 14 threads) and the rows filled. No 1.0 cell moved, and the LEF abstract equals 1.0's byte for byte.
-On extracted parasitics after 1.0's ECO stage (30 threshold swaps), setup is +14.2 ps at SS and hold +1.3 ps at FF in sign-off.
-The figures come from `make signoff-eco1` of a clone of commit `5b51638` whose `build/` carried 1.0's stage databases (proved equal in content to the release run's by `make release-1.0-check` at its start); during its route the checkout moved to `e2b06c4`, which changes only the committed 1.1 Liberty models (to the ones this version builds) and documents. That run says **SIGNOFF PASS cre_eco1: 30 passed; not applicable: lock, antenna, levels, record** (lock is N/A only because the clone's folder has no lock folder beside it; `signoff run signoff/cre_eco1.toml --only lock` in the project passes). Every own check's bad input failed as it must; of the own checks, utilization fails in its ECO form (1.0's placed 52.9% with the change's cell area: 53.7% against the specification's 53%), and the rest pass.
+**Release 1.1 (ECO 1, oldest-first fill clears): SIGNOFF PASS at `cre_eco1` on the current RTL patch; one own check (utilization) fails, so 1.1 is not yet released or tagged.**
+The RTL, testbench and model changes are patches in `eco/`. The current RTL patch (commit `f645093`) also leaves the write cycle of an unchanged row free when the only clear of its set was written in the cycle before the lookup's S4, as the interface specification (Fill complete) states; release 1.0 and the earlier patch wrote such a row, which could hold a second waiting clear of a busy bank past the 16-free-cycle bound. The bench's clear-order run checks both rules, and fails on 1.0's RTL and on the earlier patch.
+The netlist patch from 1.0's final database is proved against the 1.1 synthesis (2,518 cells out, 3,722 gates and 126 scan flops in, every reused net proved by SAT); cells that drove nothing in 1.0, the clock tree's dummy loads among them, stay.
+Its cells are spread by the global placer around 1.0's fixed cells and repaired before routing with 1.0's extraction on the unchanged nets and a calibrated estimate on the changed ones (587 cells); the changed nets are routed with every other wire in place (43 minutes to 0 violations at 14 threads) and the rows filled. No 1.0 cell moved, and the LEF abstract equals 1.0's byte for byte.
+On extracted parasitics after 1.0's ECO stage (19 threshold swaps), setup is +15.7 ps at SS and hold +4.9 ps at FF in sign-off.
+The figures come from `make signoff-eco1` in a clone whose `build/` held 1.0's stages, rebuilt from an empty folder on 25 Dec 2026 and proved equal in content to the release run's by `make release-1.0-check`; it ran at `d6de163`, moved to `aebf4c4` (goals from this cone) during the route, and its sign-off run was stopped and run again at `de6fd81`, which commits this version's Liberty models, since the models committed before were the earlier patch's. That run says **SIGNOFF PASS cre_eco1: 30 passed; not applicable: lock, antenna, levels, record** (lock is N/A only because the clone's folder has no lock folder beside it; `signoff run signoff/cre_eco1.toml --only lock` in the project passes). Every own check's bad input failed as it must; of the own checks, utilization fails in its ECO form (1.0's placed 52.9% with the change's cell area: 53.7% against the specification's 53%), and the rest pass.
+The second version of the ECO, on the earlier patch, had also signed off (setup +14.2 ps, hold +1.3 ps); the record keeps its figures.
 The first version of the ECO (2,809 cells removed, repair on placement parasitics) missed setup by 155.3 ps and hold by 5.5 ps; the record *ECO 1: oldest-first fill clears* (under `runs/`) gives its causes (the patch had also swept 373 clock-tree cells that drove nothing in 1.0, and the repair's last step and estimate were off) and every attempt.
 
 ## Targets and results
@@ -53,7 +52,7 @@ The first version of the ECO (2,809 cells removed, repair on placement parasitic
 | LVS, equivalence, gate-level bench, parasitics, SDC, crossings | pass | pass | release sign-off run |
 | Protocol and pipeline models | no error | 8 configurations pass, largest 4.4M states | `make -C formal model` (outside CI, not rerun for the release) |
 
-Release 1.1, on the ECO's patched copy; the rows from the netlist patch on are the earlier patch's (second version, `make signoff-eco1` of `5b51638`):
+Release 1.1, on the ECO's patched copy (RTL rows at `f645093`, layout rows from the `make signoff-eco1` pass above):
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -62,16 +61,18 @@ Release 1.1, on the ECO's patched copy; the rows from the netlist patch on are t
 | Testbench runs, coverage | all pass, 90% | 12 of 12; coverage 3 of 3 items | `cre_eco1`, `--only` run above |
 | Mutants of the patched copy | 85% all, 70% control | 28 of 30 (93.3%), 19 of 20 (95%); survivor 23 in the new age logic is a listed miss (*ECO 1* record) | `signoff run signoff/cre_eco1.toml --only mutants` at `f645093`, and CI |
 | Pipeline model | no error; 1.0 rules give the counterexample | 9 runs pass, 12 variants end as listed, `lowest_entry_first` and `fixed_bank_order` in the passed-over property | `make -C build/eco1/src/formal model model-variants` (4 threads) |
-| Netlist patch | equal to the 1.1 synthesis | every endpoint equal on a last draw of 4,096 patterns; 730 endpoints near the change and 1,814 reused nets proved by SAT; 2,436 cells out, 373 cells that drove nothing in 1.0 kept | `make eco1-patch` |
-| 1.0 cells moved | none | 0; 121 resized in place by the repair before routing; 4,063 cells added (the patch's 3,545, the repair's 518), 2,436 removed | `make signoff-eco1` stages, `6_0_apply.log` and `6_0_route.log` |
-| Routing | no violation | 0 after 30 iterations of the detailed route (65 min alone, 70 min beside other runs, 14 threads, 30.4 GB), 2,650 of 1.0's nets and 4,063 new nets wired | same, `6_0_route.log` |
-| Setup, sign-off | 0 or better in both modes at every corner | +14.2 ps at SS in the functional mode (selector 1's `bank_write_busy` to `candidate_older[0][1]`); -7.9 ps on the flow's extraction before 1.0's ECO stage, whose 30 threshold swaps closed it | same run (`slack`) |
-| Hold, sign-off | 0 or better in both modes at every corner | +1.3 ps at FF in both modes (`u_axi_regs.ind_write_data[57]` to predictor bank 1's SRAM `wd_in[57]`) | same run |
+| Netlist patch | equal to the 1.1 synthesis | every endpoint equal on a last draw of 4,096 patterns; 734 endpoints near the change and 1,813 reused nets proved by SAT; 2,518 cells out, 373 cells that drove nothing in 1.0 kept | `make eco1-patch` |
+| 1.0 cells moved | none | 0; 73 resized in place by the repair before routing; 4,435 cells added (the patch's 3,848, the repair's 587), 2,518 removed | `make signoff-eco1` stages, `6_0_apply.log` and `6_0_route.log` |
+| Routing | no violation | 0 after the detailed route (43 min, 14 threads, 29.9 GB), 2,818 of 1.0's nets and 4,435 new nets wired | same, `6_0_route.log` |
+| Setup, sign-off | 0 or better in both modes at every corner | +15.7 ps at SS in the functional mode (selector 0's `forward_recent` to its `s5_row[53]`); -3.7 ps on the flow's extraction before 1.0's ECO stage, whose 19 threshold swaps closed it | same run (`slack`) |
+| Hold, sign-off | 0 or better in both modes at every corner | +4.9 ps at FF in both modes (a slot-data link inside estimator 2, as in 1.0) | same run |
 | LEF abstract | equal to 1.0's | equal byte for byte | same run (`rebuilt`) |
 | Sign-off of `cre_eco1` | SIGNOFF PASS | SIGNOFF PASS, 30 passed | same run, excerpt in `runs/eco1-signoff.txt` |
-| Port registers against `clk_core`'s mean latency | within 58.8 ps; `s0_data` no later than in 1.0 | 56.1 ps at SS (1.0: 54.6 ps), now an early register (`u_predictor.u_sampler.queue_row[0][1]`) as the mean moved 3.1 ps later; `s0_data[15]` 53.7 ps after the mean (1.0: 54.5 ps); no new flop on their leaves; `clk_axi` 20.5 ps | same run (`clocks`, `port_skew`) |
-| Frozen layout and the ECO's goals | ports, pins, pin order, outline kept; cells moved 0, added at most 4,300, removed at most 2,436, nets rerouted at most 12,500 | all kept; 0, 4,063, 2,436, 9,441 (133 cells resized) | same run (`frozen`, `goals`); `--only frozen,goals -v` for the figures |
-| Own checks on 1.1 | pass | cells (0% SLVT), scan flush (10 of 10 chains), four-state reset, R8 latency (-10.5 ps SS, -8.7 ps FF), placed count (72,732 against 72,214 with the change), release 1.0's digests pass; utilization fails (53.7% in the ECO form against 53%) | `make signoff-eco1-own` in the same pass |
+| Port registers against `clk_core`'s mean latency | within 58.8 ps | 55.7 ps at SS (1.0: 54.6 ps), an early register (`u_predictor.u_sampler.queue_row[0][1]`) against a mean of 404.7 ps (1.0: 401.7 ps); no new flop on the `s0_data` leaves; `clk_axi` 20.5 ps | same run (`clocks`, `port_skew`) |
+| Clock-pin slew at TT, signal slew | at most 60 ps, Liberty's limits | 40.1 ps (a new age flop of `pin_table`; 1.0: 26.6 ps); worst signal slew 0.315 ns of 0.32 | same run (`clocks`, `electrical`) |
+| Frozen layout and the ECO's goals | ports, pins, pin order, outline kept; cells moved 0, added at most 4,650, removed at most 2,518, nets rerouted at most 14,000 | all kept; 0, 4,435, 2,518, 10,057 | same run (`frozen`, `goals`) |
+| Static IR drop, power | at most 3%, reported | 1.88% VDD, 2.62% VSS; 65.55 mW at TT | same run (`ir`, `power`) |
+| Own checks on 1.1 | pass | cells (0 of 66,966 SLVT), scan flush (10 of 10 chains), four-state reset, R8 latency (-10.9 ps SS, -8.9 ps FF), placed count (73,022 against 72,435 with the change), release 1.0's digests pass; utilization fails (53.7% in the ECO form against 53%) | `make signoff-eco1-own` in the same pass |
 
 The synthesized size is well above the planned 41,000 cells, because the timer tree alone takes about 20,000 cells at 48 slots. The slot count is at the lowest value the requirements allow.
 
@@ -141,14 +142,15 @@ The project needs the installed ASAP7 kit and OpenROAD flow scripts (`$FLOW_HOME
 - The clock stage's leaf split (`cre::split_clock_leaves`) placed some leaf copies far from their parent driver (`cre_clksplit_150`: 51 um, 103 ps at FF), which caused the last hold miss and the late port registers. The ECO repairs the effect; the cause in the clock stage is not fixed.
 - The ECO cannot insert buffers, since an incremental detailed route of this block was too slow when tried in pass 2; a same-outline hold buffer swap broke pin connections in the extraction and was dropped (*Third pass: closure by cause*, ECO).
 - The design review's C3, C4, C6 and C8 are not in the release: pass 3 routed clean without C3 and C4, and the one run with all four (`c2`) overflowed at global route.
-- CI (`.ci/run` with an empty HOME, in a fresh clone) passed in 1,294 s at the release, in 1,586 s at commit `ef0ff75` in 1,222 s at `df11622` and in 1,495 s at `e4334ba`; `ef0ff75` adds the patched copy's lock, design, bench, coverage and mutants, against an aim of 20 minutes. It runs the flow through detailed placement, not global placement alone, because the floorplan check needs the legalized database. Its placed database equalled the release run's (the same sha1 in `3_5_place_dp.log`).
+- CI (`.ci/run` with an empty HOME, in a fresh clone) passed in 1,294 s at the release, in 1,586 s at commit `ef0ff75` in 1,222 s at `df11622`, in 1,495 s at `e4334ba` and in 1,556 s at `d6de163`; `ef0ff75` adds the patched copy's lock, design, bench, coverage and mutants, against an aim of 20 minutes. It runs the flow through detailed placement, not global placement alone, because the floorplan check needs the legalized database. Its placed database equalled the release run's (the same sha1 in `3_5_place_dp.log`).
 - The equivalence proof that sets mutant 101 aside runs under a CPU-time limit. On a loaded machine it ended without a proof in two runs of `--only mutants`, which then counted the mutant as a survivor (control draw 19 of 20 either way).
 - With `scan_en` at 0, five chains end on flops without reset, so their `scan_out` is unknown after reset. The interface specification defines `scan_out` only in the shift mode; the four-state check watches it without counting it.
 - A waiting fill clear can be delayed by newer clears of its bank, because the free write cycle takes the lowest table entry (review table, case M3). Release 1.1 fixes it (above).
 - Mutant 23 of the patched copy (one entry's bank compare stuck at 1 in `older_in_bank`) survives the clear-order checks; the new check catches the same fault on every entry but not on one.
-- No `make signoff-eco1` has run from an empty `build/`: 1.0's stages (4.9 hours) were carried in the build folder of the 1.1 pass, as the ECO's whole pass allows, and proved equal to the release run's by content digest.
-- The utilization own check fails on 1.1: in its ECO form (1.0's placed figure, 52.9%, with the change's cell area, +232.1 um2) it reads 53.7% against the specification's 53% starting utilization. The patch's logic and the repair's 518 cells both add to it; no cell was taken out to meet it.
-- Hold at FF in sign-off is +1.3 ps on 1.1 (1.0: +4.5 ps), and the port register figure grew from 54.6 to 56.1 ps (limit 58.8): the mean latency of `clk_core`'s registers at SS moved 3.1 ps later (401.7 to 404.8 ps, with the 126 new flops among them; the cause was not traced further), so an early port register (`u_predictor.u_sampler.queue_row[0][1]`) now stands furthest from it; the `s0_data` registers stand 53.7 ps after it (1.0: 54.5 ps for `s0_data[15]`).
+- No single `make signoff-eco1` has run from an empty `build/`: 1.0's stages were rebuilt with `make release-1.0` (2 hours, all digests equal) in the folder that the 1.1 pass then used, and that pass's sign-off run was run again after the commit of its Liberty models (above).
+- The utilization own check fails on 1.1: in its ECO form (1.0's placed figure, 52.9%, with the change's cell area) it reads 53.7% against the specification's 53% starting utilization. The patch's logic and the repair's 587 cells both add to it; no cell was taken out to meet it. Whether a starting utilization binds an ECO is for the specification's owner.
+- Release 1.0 writes the row of a lookup whose only change is a clear written in the cycle before its S4, so that cycle is not free (interface specification, Fill complete, release table). 1.0's RTL is frozen; 1.1 fixes it.
+- The port register figure of 1.1 is 55.7 ps (1.0: 54.6 ps, limit 58.8): the mean latency of `clk_core`'s registers at SS moved 3.0 ps later (401.7 to 404.7 ps, with the 126 new flops among them; the cause was not traced), so an early port register (`u_predictor.u_sampler.queue_row[0][1]`) stands furthest from it. The clock-pin slew at TT rose from 26.6 to 40.1 ps on a new age flop of `pin_table` (limit 60 ps); its leaf was not traced.
 - The repair before routing frees a released net for hold buffers where the new clock loads made its endpoint miss hold (two nets), so the ECO's reach includes released nets that its own loads upset.
 - `make eco1-round2`, a repair round on the routed ECO's own extraction, was tried only on the first version's database (it read +2.4 ps of setup before routing); its route was never run, and it is not part of the whole pass.
 - On this block any detailed route after an ECO covers the whole die, whatever the change: the one-buffer trial found 686 violations in its first iteration, took 76 minutes (6 threads) and rerouted 379 of 1.0's nets.

@@ -155,6 +155,13 @@ The reading worked the cases cycle by cycle and ran a sketch of the logic in a u
      - minor
      - The ECO script makes them scan flops, stitches them into the ``clk_core`` chains so that every chain stays within one flop of the others, clocks each from the nearest ungated leaf (never a leaf of the lookup port registers), and runs the released ECO stage's repair at SS and FF.
      - sign-off of ``cre_eco1`` (timing, clocks), scan flush of the ECO netlist
+   * - E5
+     - A hit that changes nothing, in S3 while the free cycle writes the clear of its set, counts that clear as a change and writes its row. With its bank written in every other cycle, a second waiting clear of the bank loses that cycle and waits past 16 free cycles. Release 1.0 does the same.
+     - serious
+     - Only merged clears count as a change, so the row is compared with the one before merged clears, with the last cycle's clear applied, as the pipeline model does.
+     - bench ``races +clear_order`` (``clear_order_unchanged_hit``), which fails on 1.0's RTL and on the earlier patch
+
+E5 was found after the second version of the ECO had signed off, not in the reading before the RTL.
 
 Closure changes
 ---------------

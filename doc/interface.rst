@@ -204,7 +204,10 @@ A fill complete clears the way's pending bit and its reuse and hits fields.
 With ok = 1 it also sets the valid bit and stores rrpv. With ok = 0 it clears the valid bit and stores 7.
 The clear waits in a table of 16 entries until its set-state bank has a write cycle that no lookup uses, or until a lookup of its set reaches S4, which merges it into the row that it writes.
 ``fill_ready`` is high when the sweep has ended, CTRL.hold is 0 and the table has a free entry.
-After a fill complete of a way, the next fill complete of that way is allowed only once a victim of that way has been transferred.
+A fill complete is allowed only for a pending way (one transferred as a victim, or given its pending bit by an indirect write), once each time the way becomes pending.
+A core reset clears every pending bit, so fill completes of victims transferred before it are not allowed after it.
+Since a way stays masked until its clear has been written or merged, the rule leaves at most one waiting clear per way.
+The block does not check the rule: when a lookup merges two waiting clears of one way, it joins their valid bits and rrpv values by OR.
 
 A way stays masked for victims until its clear has been written or merged.
 A fill complete accepted at edge k is seen by every victim of its set decided at edge k+2 or later, by the merge if not already written, and by none decided before.

@@ -288,10 +288,10 @@ Set 5 is in bank 1.
      - Three hits to set 5 way 7. Then a miss to set 5 at edge 0, hits to set 5 way 7 at edges 1 to 7, fill complete of set 5 way 0 with ok = 1 and rrpv 3 at edge 6.
      - After hold, set 5 way 0 reads 0x0B (valid, rrpv 3, not pending).
    * - Oldest clear first
-     - Issue fills for set 1 way 0 and set 5 ways 0 and 1. Complete the set 1 fill first, then keep fill completes for set 5 arriving while bank 1 alternates between a changing lookup (a miss to set 9) and a free cycle, with no lookup to set 1.
+     - Misses to set 1 and eight misses each to sets 5, 13, 17 and 21, all of bank 1, issue fills for set 1 way 0 and 32 ways of the other sets. Complete the set 1 fill first, then keep completing the fills of the other sets, each once for its own victim, while bank 1 alternates between a changing lookup of set 9 (a miss with a victim, or a hit that changes a field) and a free cycle, with no lookup to set 1 or to those four sets.
      - The set 1 clear is written within 16 free cycles of bank 1, so a following miss to set 1 may pick way 0 and PINS_USED[15:8] never stays at its maximum.
    * - Oldest clear across banks
-     - Fill the table with clears of bank 0 while lookups that change set 8 keep bank 0 written in every cycle. Then complete a fill of set 3 and keep fill completes for bank 0 arriving, with lookups that change set 7 on every other edge and no lookup to bank 0 or set 3.
+     - Fill the table with clears of bank 0, each the one fill complete of its own victim, while lookups that change set 8 keep bank 0 written in every cycle. Then complete a fill of set 3 and keep completing fills of other bank 0 victims, each once, with lookups that change set 7 on every other edge and no lookup to bank 0 or set 3.
      - The set 3 clear appears on the ``pin_table`` clear write (``clear_valid``, ``clear_set``) no later than the 16th cycle of bank 3 without an S5 write, ahead of the bank 0 clears that came after it.
    * - Window reached by time
      - Arm a slot for set 5 way 0 with ``always`` = 0 and a deadline that enters the window at the time taken at edge t. Misses to set 5 at edges t-2 to t+1.

@@ -98,3 +98,12 @@ Testbench runs
      - arm, disarm, expiry order, windows, slot errors, arm against expiry of one slot
    * - ``+test=axi``
      - register reset values, write strobes, counters, indirect access and its SLVERR cases
+
+Fill completes outside the rule
+-------------------------------
+
+The interface specification (Fill complete) allows a fill complete only for a pending way, once each time the way becomes pending.
+Five directed cases of ``+test=races`` offer fill completes for ways that no victim or indirect write made pending, to load the clear table: the sixteen table fills of ``race_busy_bank``, the clears of the two waiting sets in ``merged_fill_entries``, and the fills of ``clear_order_bank``, ``clear_order_banks`` and ``clear_order_free_bank`` (release 1.1 bench).
+``pin_table`` has no set-state input, so it takes such a fill complete into the table like any other.
+These cases judge the table count, ``fill_ready``, PINS_USED, the order in which clears are written and the victims of sets whose fills keep the rule; the cases themselves read no row that those clears leave.
+They stay as written. A bench that kept the rule would load the table with fill completes of transferred victims.

@@ -149,6 +149,7 @@ The project needs the installed ASAP7 kit and OpenROAD flow scripts (`$FLOW_HOME
 - Mutant 23 of the patched copy (one entry's bank compare stuck at 1 in `older_in_bank`) survives the clear-order checks; the new check catches the same fault on every entry but not on one.
 - No single `make signoff-eco1` has run from an empty `build/`: 1.0's stages were rebuilt with `make release-1.0` (2 hours, all digests equal) in the folder that the 1.1 pass then used, and that pass's sign-off run was run again after the commit of its Liberty models (above).
 - The utilization own check fails on 1.1: in its ECO form (1.0's placed figure, 52.9%, with the change's cell area) it reads 53.7% against the specification's 53% starting utilization. The patch's logic and the repair's 587 cells both add to it; no cell was taken out to meet it. Whether a starting utilization binds an ECO is for the specification's owner.
+- Five directed cases of the races run offer fill completes for ways that are not pending, which the interface specification (Fill complete) does not allow; they load the clear table and read no row those clears leave (verification plan, *Fill completes outside the rule*). The block does not check the rule, and `pin_table` joins two waiting clears of one way by OR when a lookup merges them; the comment there rests on the rule.
 - Release 1.0 writes the row of a lookup whose only change is a clear written in the cycle before its S4, so that cycle is not free (interface specification, Fill complete, release table). 1.0's RTL is frozen; 1.1 fixes it.
 - The port register figure of 1.1 is 55.7 ps (1.0: 54.6 ps, limit 58.8): the mean latency of `clk_core`'s registers at SS moved 3.0 ps later (401.7 to 404.7 ps, with the 126 new flops among them; the cause was not traced), so an early port register (`u_predictor.u_sampler.queue_row[0][1]`) stands furthest from it. The clock-pin slew at TT rose from 26.6 to 40.1 ps on a new age flop of `pin_table` (limit 60 ps); its leaf was not traced.
 - The repair before routing frees a released net for hold buffers where the new clock loads made its endpoint miss hold (two nets), so the ECO's reach includes released nets that its own loads upset.

@@ -142,7 +142,7 @@ The project needs the installed ASAP7 kit and OpenROAD flow scripts (`$FLOW_HOME
 - The clock stage's leaf split (`cre::split_clock_leaves`) placed some leaf copies far from their parent driver (`cre_clksplit_150`: 51 um, 103 ps at FF), which caused the last hold miss and the late port registers. The ECO repairs the effect; the cause in the clock stage is not fixed.
 - The ECO cannot insert buffers, since an incremental detailed route of this block was too slow when tried in pass 2; a same-outline hold buffer swap broke pin connections in the extraction and was dropped (*Third pass: closure by cause*, ECO).
 - The design review's C3, C4, C6 and C8 are not in the release: pass 3 routed clean without C3 and C4, and the one run with all four (`c2`) overflowed at global route.
-- CI (`.ci/run` with an empty HOME, in a fresh clone) passed in 1,294 s at the release, in 1,586 s at commit `ef0ff75` in 1,222 s at `df11622`, in 1,495 s at `e4334ba`, in 1,556 s at `d6de163` and in 1,506 s at `6be5ef5`; `ef0ff75` adds the patched copy's lock, design, bench, coverage and mutants, against an aim of 20 minutes. It runs the flow through detailed placement, not global placement alone, because the floorplan check needs the legalized database. Its placed database equalled the release run's (the same sha1 in `3_5_place_dp.log`).
+- CI (`.ci/run` with an empty HOME, in a fresh clone) passed in 1,294 s at the release, in 1,586 s at commit `ef0ff75`, in 1,222 s at `df11622`, in 1,495 s at `e4334ba`, in 1,556 s at `d6de163`, in 1,506 s at `6be5ef5` and in 1,438 s at `f9cfbff`; `ef0ff75` adds the patched copy's lock, design, bench, coverage and mutants, against an aim of 20 minutes. It runs the flow through detailed placement, not global placement alone, because the floorplan check needs the legalized database. Its placed database equalled the release run's (the same sha1 in `3_5_place_dp.log`).
 - The equivalence proof that sets mutant 101 aside runs under a CPU-time limit. On a loaded machine it ended without a proof in two runs of `--only mutants`, which then counted the mutant as a survivor (control draw 19 of 20 either way).
 - With `scan_en` at 0, five chains end on flops without reset, so their `scan_out` is unknown after reset. The interface specification defines `scan_out` only in the shift mode; the four-state check watches it without counting it.
 - A waiting fill clear can be delayed by newer clears of its bank, because the free write cycle takes the lowest table entry (review table, case M3). Release 1.1 fixes it (above).
